@@ -1,0 +1,101 @@
+{
+  "top": "tcm_top",
+  "files": [
+    "rtl/tcm_top.v",
+    "rtl/tcm_scheduler.v",
+    "rtl/tcm_request.v",
+    "rtl/tcm_address.v",
+    "rtl/tcm_lane_address.v",
+    "rtl/tcm_hash.v",
+    "rtl/tcm_match.v",
+    "rtl/tcm_pass.v",
+    "rtl/tcm_grant.v",
+    "rtl/tcm_dma.v",
+    "rtl/tcm_scalar.v",
+    "rtl/tcm_merge.v",
+    "rtl/tcm_load.v",
+    "rtl/tcm_regfile.v",
+    "rtl/tcm_register_port.v",
+    "rtl/tcm_sync.v",
+    "rtl/tcm_reset_sync.v",
+    "rtl/tcm_part.v",
+    "rtl/tcm_crossbar.v",
+    "rtl/tcm_lane_select.v",
+    "rtl/tcm_bank.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9434,
+      "target_ns": 0.9434
+    },
+    {
+      "port": "clk_rp",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_rp_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tcm_tb",
+    "files": [
+      "tb/fakeram7_256x34.v",
+      "tb/tcm_model.sv",
+      "tb/tcm_tb.sv"
+    ],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=gather",
+      "+test=dma",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_rp",
+      "+test=reset_cold"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/tcm_model.sv",
+  "macros": [
+    "fakeram7_256x34",
+    "tcm_part"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tcm_top/config.mk",
+    "sdc": [
+      "constraints/tcm_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_vector_accesses_per_kcycle",
+    "claimed": 2000
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,231 @@
+Copperhead-TCM design review
+============================
+
+The architecture plan was reviewed before design work started, by readers who
+had no part in it and worked concrete cases through it. A second review of the
+plan and requirements followed. This table keeps each finding that holds for
+the design as built, with its failing case, the change and what covers it.
+Findings are grouped as ordinary operation (O), limits, errors and mode changes
+(L), budgets (B), and those of the second review (R). Entries marked D were
+found while writing this implementation.
+
+Testbench runs are named by their plusargs (see *Copperhead-TCM testbench*),
+model runs by their file (see *Copperhead-TCM protocol models*), and flow runs
+by their record under ``runs/``.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A slot 1 load with a stride of 32 words in linear mode needs 16 passes.
+       With a registered ``rq_ready`` and the conflict seen only in the
+       scheduler, the bundles taken behind it came back 24 cycles after the
+       take, and bundles already past the scheduler returned while the core
+       was stalled.
+     - serious
+     - The core holds while ``rq_ready`` is low, which is exactly the extra
+       passes. Data leaves only in ready cycles, in the tenth one after the
+       take, and tokens past GR wait in a six-entry output queue.
+     - ``+test=random`` (seeds 1 and 2, long replays), ``tcm_pipeline.m``
+   * - O2
+     - DMA words matched in MX against an already granted beat let the next
+       beat and a slot load take one bank with two rows in one cycle.
+     - serious
+     - GR grants a DMA word only into a bank that no slot lane uses in the same
+       pass, judged from that pass's own grants.
+     - ``+test=dma``, ``tcm_pipeline.m``
+   * - O3
+     - A DMA word and a slot store to one row were both granted, and the
+       crossbar would have ORed their data. A store with stride 0 or R put
+       repeated words in one pass.
+     - serious
+     - A write never shares its bank's pass, DMA words use idle banks only,
+       and duplicate store words are reduced to the highest lane in every mode.
+     - ``+test=dma`` (stride 0 and R stores, DMA and stores to one word)
+   * - O4
+     - Slot 0 lanes read in one bundle and write in the next, but ``pi_``
+       carried no kind, and parity injection had no route to the partitions.
+     - serious
+     - ``pi_store`` marks slot 0 writes in a pass and ``pi_parity_invert``
+       reaches the parity generators.
+     - ``+test=random`` (back-to-back slot 0 loads and stores), ``+test=registers``
+   * - O5
+     - An unaligned load flagged errors on halfwords it drops.
+     - minor
+     - Partitions return an error bit per halfword, and MG masks the dropped
+       halves.
+     - ``+test=registers`` (injected errors under unaligned loads)
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - After a reload in skewed mode, a core reset put the hash back to linear,
+       so almost every load read the wrong word with good parity, and the
+       error log was lost.
+     - serious
+     - Hash mode, injection, error log and DMA queue are cleared only by a
+       cold reset.
+     - ``+test=reset_core`` (skewed reload, core reset, whole image read,
+       error log read)
+   * - L2
+     - A core reset dropped queued DMA beats while ``dma_idle`` went high, and
+       a beat could be taken at the edge at which the reset acted.
+     - serious
+     - Accepted beats stay queued through a core reset. ``dma_ready`` is a
+       register lowered one cycle before the synchronous reset starts.
+     - ``+test=reset_core``, ``tcm_messages.m``
+   * - L3
+     - A reset on one side of the register crossing let ``rp_ack`` rise with
+       read data that had just been reset, or wrote cleared or mixed data.
+     - serious
+     - Hold registers on both sides have no reset, the core side's
+       acknowledge clears only through the handshake or a cold reset, and an
+       acknowledged transfer completes with its data.
+     - ``+test=reset_rp``, ``tcm_messages.m``
+   * - L4
+     - The hash and address wrap named missing banks at 24 banks and aliased
+       rows at 40.
+     - serious
+     - The hash is defined for N banks, every width follows
+       ``BANKS_PER_PART``, and a word at or above R names the word R lower.
+     - ``make bench-banks`` (B = 6 and 10), synthesis at 6, 8 and 10
+   * - L5
+     - A 16-pass store caught by a core reset in its seventh pass was about
+       half written, against a specification that promised dropped bundles.
+     - serious
+     - Each word of a store in flight holds its old or new value, and loads in
+       flight return nothing.
+     - ``+test=reset_core`` (a core reset in every pass of a multi-pass store)
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The grant loop with the front end's hold was about 1.26 ns at SS.
+     - serious
+     - RC works out each lane's pass, GR compares with a counter, and the
+       hold is a register known one cycle ahead.
+     - placed timing of the scheduler stages at SS (``runs/``)
+   * - B2
+     - The top holds far more than the 17,000 cells estimated.
+     - serious
+     - Cells are counted at the first synthesis and the plan's size corrected.
+     - first synthesis record (``runs/``)
+   * - B3
+     - About 2,500 nets cross the die's centre line, more than a narrow band
+       can carry.
+     - serious
+     - A band of about 70 um, scalar banks at its ends, and a global route of
+       the top before the outline is frozen.
+     - top global route record (``runs/``)
+   * - B4
+     - The IR-drop split gave the top less than a point-fed grid drops.
+     - minor
+     - 0.5% for a partition and 2.0% for the top, fed at points on M9.
+     - signoff ``ir`` at both levels (not run yet)
+   * - B5
+     - The partition's cell area was understated once scan flops count.
+     - minor
+     - The partition outline follows its synthesized area at 47% utilization.
+     - partition floorplan record (``runs/``)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Port budgets had no stated reference edge. With 550 ps of planned
+       insertion counted from the pin, ``ld_*`` had 45 ps left at SS.
+     - serious
+     - Port delays count from the mean clock arrival at the port registers,
+       as the sign-off constraints do, and the integration notes give the
+       clock latency that the core and DMA engine must match.
+     - SDC by mode, signoff ``sdc`` and ``clocks``
+   * - R2
+     - An asynchronously asserted reset dropped ``dma_ready`` through a gate
+       inside the setup window of the queue's pointers, losing a beat or
+       corrupting the queue.
+     - serious
+     - Reset assertion is synchronized too. ``reset_request`` lowers the
+       registered readies, and ``core_reset`` starts one cycle later. The
+       queue takes beats on that same registered ready.
+     - ``+test=reset_core``, ``tcm_messages.m``
+   * - R3
+     - A DMA beat granted in GR left the queue, and a core reset in the next
+       cycle dropped its words before they reached the banks while
+       ``dma_idle`` rose.
+     - serious
+     - The queue marks a word written only at the edge that clocks it into
+       its bank, through a commit pipeline that a core reset clears, and
+       grants every unwritten word again after the reset.
+     - ``+test=reset_core``, ``tcm_pipeline.m``
+
+Found during implementation
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan's output queue of about four bundles is one stage short. When
+       a stall starts, the tokens in GR, PI, BK, PO and MG and the one due in
+       the first stall cycle all wait, which is six.
+     - serious
+     - The output queue holds six tokens.
+     - ``+test=random`` (long replays), ``tcm_pipeline.m``
+   * - D2
+     - After a reset the stages behind GR held no tokens, so the first tokens
+       would have left early if a stall followed.
+     - serious
+     - A core reset fills the stages behind GR with empty tokens, so that nine
+       tokens are always in flight.
+     - ``+test=reset_core`` (stall right after the reset)
+   * - D3
+     - The plan's skid entry covers a stall decided in the cycle of the take.
+       Here the stall is known one cycle ahead, so the entry would never fill.
+     - minor
+     - No skid entry. ``rq_ready`` and the front end's advance are one
+       register.
+     - ``+test=random``, ``tcm_pipeline.m``

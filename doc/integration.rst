@@ -1,0 +1,61 @@
+Copperhead-TCM integration notes
+================================
+
+Copperhead-TCM is delivered as one hardened top, ``tcm_top``, which holds
+four copies of the hardened partition ``tcm_part``. The SoC places the top
+next to its DSP core, slot ports facing the core on the north edge, the DMA
+port on the west edge and the clock, resets and register port at the
+southeast corner, off the chip's clock spine. The port list and the
+behaviour at the ports are in *Copperhead-TCM interface*.
+
+Clocks and port timing
+----------------------
+
+``clk`` runs at 943.4 ps and ``clk_rp`` at 10 ns, unrelated to each other.
+Every port budget counts from one reference edge: the mean arrival of ``clk``
+(or ``clk_rp`` for the register port) at the block's own port registers, not
+the clock pin. The sign-off constraints express this with ``at_mean_arrival``
+after the clock tree is built, and the budgets are those of the
+specification.
+
+===============================  =============  ===================================
+Ports                            Budget         Meaning at the reference edge
+===============================  =============  ===================================
+``rq_*`` inputs                  380 ps         input delay
+``rq_ready``, ``ld_*``           420 ps         output delay
+``dma_*``                        470 ps         input and output delay
+``rp_*`` (on ``clk_rp``)         4 ns           input and output delay
+===============================  =============  ===================================
+
+The block's insertion delay from the corner pin to its registers is budgeted at
+595 ps at most. The SoC must clock the core's and the DMA engine's registers
+that face these ports with the same latency as the block's port registers,
+within the 100 ps skew budget, at each corner. If the SoC clocks them earlier,
+the difference comes out of the budgets above. The measured latency per corner
+is given in the README's table of targets once the clock trees are built.
+
+Resets
+------
+
+``rst_n`` and ``rst_rp_n`` are asynchronous and active low. The block
+synchronizes both edges of each, so the clocks must run while a reset is
+asserted. Minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``clk_rp``
+cycles for ``rst_rp_n`` and for both together. Both together are a cold reset,
+the only reset that clears the registers and the DMA queue.
+
+Test
+----
+
+``scan_en`` and ``test_mode`` are 0 in functional operation. In shift mode both
+are 1 and both clocks run at 10 ns. ``scan_in`` and ``scan_out`` carry 88
+chains: bits 0 to 31 pass through the partitions (eight chains each, ``u_part_nw``
+first), bit 32 is the ``clk_rp`` chain and bits 33 to 87 are the top's ``clk``
+chains. The scan flops invert, so a chain's output is its input inverted once
+for each flop. In test mode the reset pins act on the internal resets directly.
+
+Hand-off views
+--------------
+
+``make views`` writes the GDS, LEF, Liberty at each corner, the netlist, SPEF
+and SDC of each level into ``build/views``. Figures that rest on the banks'
+typical-only Liberty are estimates.

@@ -1,0 +1,216 @@
+Copperhead-TCM implementation plan
+==================================
+
+Copperhead-TCM is the vector data memory of one VLIW DSP core. Each cycle it
+takes a bundle from the core with a 512-bit access from each of the two vector
+slots and a 32-bit access from the scalar slot, and it returns load data a fixed
+number of cycles later. Vector data sits in 32 word-interleaved banks, eight in
+each of four identical hardened partitions (``u_part_nw``, ``u_part_ne``,
+``u_part_sw``, ``u_part_se``). Scalar data sits in four banks at the top. Every
+bank is a ``fakeram7_256x34`` macro behind the wrapper ``tcm_bank``, holding 32
+data bits and one parity bit per halfword.
+
+This document is the specification for the implementation. What the ports and
+registers show is specified in the interface document (*Copperhead-TCM
+interface*), and the review of this plan is kept in *Copperhead-TCM design
+review*.
+
+Sizes and parameters
+--------------------
+
+``BANKS_PER_PART`` (B) sets everything else. It is 8 in the product and the
+RTL accepts every value from 6 to 10. The value is set once, by the define
+``TCM_BANKS_PER_PART`` in ``rtl/tcm_defaults.vh``, because the partition is a
+hardened block and is instantiated without a parameter override.
+
+=================  ==========================  ======  =======  =======
+Name               Meaning                     B = 6   B = 8    B = 10
+=================  ==========================  ======  =======  =======
+N                  vector banks, 4 B           24      32       40
+R                  vector words, 256 N         6,144   8,192    10,240
+``WORD_BITS``      word address, clog2 R       13      13       14
+``LOCAL_BITS``     bank within a partition     3       3        4
+=================  ==========================  ======  =======  =======
+
+Word ``w`` of the vector region maps to a bank and a row by the hash mode.
+Linear mode uses bank ``w mod N`` and row ``(w div N) mod 256``. Skewed mode
+uses the same row and bank ``(w mod N + row) mod N``, so that a stride of N
+words is conflict free. Bank ``b`` lies in partition ``b div B`` (0 NW, 1 NE,
+2 SW, 3 SE) as its local bank ``b mod B``. Address arithmetic wraps at
+``2^WORD_BITS``. When N is not a power of two, a word address ``w`` at or
+above R names the same word as ``w - R``, which is what the row taken modulo
+256 gives.
+
+Pipeline
+--------
+
+A bundle is taken in a cycle in which ``rq_ready`` is high and the core
+presents it. From then on it travels as a token through ten registers. Every
+cycle with ``rq_ready`` high takes one token, so cycles in which the core
+presents nothing travel as empty tokens. Load data leaves from the tenth
+register, in the tenth cycle with ``rq_ready`` high after the take.
+
+=====  =====  =========  ==============================================================
+Cycle  Stage  Level      Work, and the register at the end of the cycle
+=====  =====  =========  ==============================================================
+1      RQ     top        request registers (``rq_*`` captured)
+2      AG     top        lane word addresses, hash to partition, local bank and row
+3      MX     top        lane-pair matches, group leaders, duplicate stores
+4      RC     top        each lane's pass, the token's pass count
+5      GR     top        pass counter, grants, DMA words into idle banks, ``pi_*`` registers
+6      PI     partition  input registers at the north edge
+7      BK     partition  crossbar, parity generation, bank clocked
+8      PO     partition  parity check, per-lane bank select, ``po_*`` registers
+9      MG     top        four-way merge, pass accumulation, error lane
+10     LD     top        halfword rotate, output queue, ``ld_*`` registers
+=====  =====  =========  ==============================================================
+
+The RQ, AG, MX and RC registers form the front end. They load only in cycles
+with ``rq_ready`` high. A token with more than one pass stays in the RC
+register while GR issues its passes, and the front end holds behind it. The
+stall is known one cycle ahead, because MX registers whether its token needs a
+second pass and GR knows from its counter whether another pass follows. So
+``rq_ready`` and the front end's advance are one and the same register, and
+the plan's skid entry is not needed: the bundle presented in the first stall
+cycle is simply not taken.
+
+Everything after GR runs every cycle and never stalls. A pass that is not its
+token's last one only accumulates in MG. When a token's last pass reaches LD
+while ``rq_ready`` is low for the next cycle, the token waits in the output
+queue. Between the take and the output there are always nine tokens in flight,
+four of them in the front end and one in GR, so at most six tokens can be
+between GR and the output when a stall starts. The queue holds six.
+
+Lanes
+-----
+
+A lane is one word of a vector access. Each slot has 17 lanes, and lane 16 is
+used only by a contiguous load from an odd halfword. The scheduler numbers the
+34 slot lanes with slot 1 first (lanes 0 to 16) and slot 0 after it (lanes 17
+to 33), which is also the order in which lanes win a bank. The four words of
+the DMA head beat are lanes 34 to 37 at the partitions.
+
+* Contiguous: lane ``i`` is word ``a + i``, with ``a`` the halfword address
+  shifted right by one. A store ignores the low address bit.
+* Strided: lane ``i`` is word ``base + i * stride`` for ``i`` below 16, with
+  ``base`` the low ``WORD_BITS`` of the address and a signed stride.
+* Indexed (mode 2 and 3): lane ``i`` is word ``base + offset[i]``.
+
+Slot 1 only loads. Slot 0 loads, or stores in whole words, with lane ``i``
+storing ``rq_v0_wdata[32 i + 31 : 32 i]``. Store lanes that name the same
+word are reduced to the highest lane.
+
+Passes
+------
+
+Lanes are grouped by bank, row and kind (read or write). A group's leader is
+its first lane in lane order. The pass of a lane is the number of group
+leaders on its bank that come before its own group's leader. The token's pass
+count P is one more than the highest lane pass, which equals the conflict rule
+(one pass, plus one for each extra row wanted from the busiest bank, a read
+and a write of one row counting as two).
+
+MX compares every pair of valid lanes and registers, for lane ``i`` and each
+earlier lane ``j``, whether ``j`` is a leader on the same bank that comes
+before the first lane of ``i``'s group. RC counts these bits for each lane. GR
+then grants lane ``i`` when its pass equals the pass counter, unless it is a
+store lane with a duplicate above it. The counter returns to 0 after the last
+pass.
+
+Since reads on a bank are numbered ahead of writes, loads in a bundle see
+memory before that bundle's store. Each bank sees at most one row and one kind
+in a pass, and at most one write.
+
+DMA
+---
+
+Accepted beats wait in a queue of four entries. The head beat's four words
+have their bank and row from the hash mode in force when the beat reaches the
+head. GR grants each waiting word in any pass in which no slot lane uses its
+bank, judged from the lanes granted in that same pass. A scalar-region word
+``k`` goes to scalar bank ``k`` when the scalar access of that pass does not
+use it.
+
+A granted word is clocked into its bank two cycles later. The queue marks it
+written only then, through a two-stage commit pipeline that a core reset
+clears. A core reset therefore makes the queue grant again every word whose
+commit had not completed, so that no accepted beat is lost. An entry is freed
+when its four words are written, and ``dma_idle`` is high when no entry and no
+accepted beat is left.
+
+Scalar slot
+-----------
+
+The scalar access travels with its token and is issued to the scalar banks in
+the token's last GR pass. Its banks are clocked in the BK cycle, so scalar
+data meets the token's vector data at the MG register and leaves with it. Its
+latency is the same ten cycles. Scalar word ``w`` is bank ``w mod 4``, row
+``w div 4``.
+
+Parity and the error log
+------------------------
+
+Bank word bit 32 is the even parity of bits 15 to 0 and bit 33 that of bits 31
+to 16. Every read checks both, and each partition returns one error bit per
+halfword of every lane it served. MG masks the halfwords that the access does
+not return (the low half of lane 0 and the high half of lane 16 in an
+unaligned load, lane 16 in any other access) and accumulates the rest over the
+passes. When the token completes, MG also registers the partition, local bank
+and row of its lowest lane with an error, for the error log.
+
+Reset scheme
+------------
+
+Both reset pins are synchronized in assertion and release by two-flop
+synchronizers (``tcm_reset_sync``). In the core domain the synchronizer output
+is ``reset_request``. It lowers the next value of ``rq_ready`` and
+``dma_ready`` at once, and one cycle later the register ``core_reset`` starts
+the synchronous reset of the pipeline. Neither ready is therefore gated by an
+asynchronous signal, and a DMA beat is never taken at the edge at which the
+queue's logic goes into reset. The register-port reset is also synchronized
+into the core domain, and ``cold_reset`` is high while both are seen asserted.
+The partitions get ``rst_n`` from a register at the top, one cycle after
+``core_reset``.
+
+In test mode each reset synchronizer is bypassed, so that the reset pins
+control the internal resets during scan capture.
+
+=================================  ==============  ================
+State                              core reset      cold reset
+=================================  ==============  ================
+pipeline tokens, output queue      cleared         cleared
+hash mode, parity injection        kept            cleared
+error log                          kept            cleared
+DMA queue and its written marks    kept            cleared
+core side of the register port     kept, see below cleared
+bank contents                      kept            kept
+=================================  ==============  ================
+
+Modules
+-------
+
+==========================  =================================================
+Module                      Contents
+==========================  =================================================
+``tcm_top``                 integration, reset registers, partition instances
+``tcm_scheduler``           RQ, AG, MX, RC and GR
+``tcm_request``             RQ registers
+``tcm_address``             AG: lane addresses and hash
+``tcm_lane_address``        one slot's 17 lane word addresses
+``tcm_hash``                word address to partition, local bank and row
+``tcm_match``               MX
+``tcm_pass``                RC
+``tcm_grant``               GR, ``rq_ready``, pass counter
+``tcm_dma``                 DMA input, queue, commit pipeline, ``dma_idle``
+``tcm_scalar``              scalar banks, parity, scalar DMA words
+``tcm_merge``               MG, with the pass delay from GR
+``tcm_load``                LD, with the output queue
+``tcm_regfile``             registers and error log
+``tcm_register_port``       both sides of the register-port handshake
+``tcm_part``                a partition: PI, BK, PO
+``tcm_crossbar``            BK: each bank's row, write data and parity
+``tcm_lane_select``         PO: parity check and per-lane bank select
+``tcm_bank``                wrapper of ``fakeram7_256x34``
+``tcm_sync``                two-flop synchronizer wrapper
+``tcm_reset_sync``          reset synchronizer wrapper with test bypass
+==========================  =================================================

@@ -1,0 +1,145 @@
+// LD stage. Each slot's lanes are rotated to its 512 load bits, and the token
+// either goes straight to the ld_* registers or waits in a six-entry output
+// queue while rq_ready is low. The queue is a ring with one-hot pointers, and
+// the output registers only choose between the head entry and the incoming
+// token.
+module tcm_load (
+    input  wire                         clk,
+    input  wire                         core_reset,
+    input  wire                         rq_ready_next,
+
+    input  wire                         token_valid,
+    input  wire                         v0_load,
+    input  wire                         v0_odd,
+    input  wire [17*32-1:0]             v0_lanes,
+    input  wire                         v0_error,
+    input  wire                         v1_load,
+    input  wire                         v1_odd,
+    input  wire [17*32-1:0]             v1_lanes,
+    input  wire                         v1_error,
+    input  wire                         sc_load,
+    input  wire [31:0]                  sc_data,
+    input  wire                         sc_error,
+
+    output wire                         ld_v0_valid,
+    output wire [511:0]                 ld_v0_data,
+    output wire                         ld_v0_error,
+    output wire                         ld_v1_valid,
+    output wire [511:0]                 ld_v1_data,
+    output wire                         ld_v1_error,
+    output wire                         ld_sc_valid,
+    output wire [31:0]                  ld_sc_data,
+    output wire                         ld_sc_error
+);
+
+    genvar entry;
+
+    // token layout
+    localparam integer SLOT_BITS = 512 + 2;
+    localparam integer V0_BASE = 0;
+    localparam integer V1_BASE = SLOT_BITS;
+    localparam integer SC_BASE = 2 * SLOT_BITS;
+    localparam integer TOKEN_BITS = 2 * SLOT_BITS + 34;
+
+    // halfword rotate
+    wire [511:0] v0_data = v0_odd ? v0_lanes[16 +: 512] : v0_lanes[0 +: 512];
+    wire [511:0] v1_data = v1_odd ? v1_lanes[16 +: 512] : v1_lanes[0 +: 512];
+    // The high half of lane 16 never reaches a load.
+    wire lanes_unused = ^{v0_lanes[543:528], v1_lanes[543:528]};
+    wire [TOKEN_BITS-1:0] incoming = {sc_data, sc_error, sc_load, v1_data, v1_error, v1_load, v0_data, v0_error, v0_load};
+
+    // queue control
+    // Pointers are one-hot, and occupied is a thermometer code of the count.
+    // The incoming token is written at the tail whenever it is valid, and
+    // rq_ready_next only moves the pointers. It comes late from the grant
+    // logic, so it must not fan out to the queue's data enables.
+    reg [5:0] head;
+    reg [5:0] tail;
+    reg [5:0] occupied;
+
+    wire pop = rq_ready_next & occupied[0];
+    wire bypass = rq_ready_next & ~occupied[0];
+    wire push = token_valid & ~bypass;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            head <= 6'b000001;
+            tail <= 6'b000001;
+            occupied <= 6'b0;
+        end else begin
+            if (pop)
+                head <= {head[4:0], head[5]};
+            if (push)
+                tail <= {tail[4:0], tail[5]};
+            if (push & ~pop)
+                occupied <= {occupied[4:0], 1'b1};
+            else if (pop & ~push)
+                occupied <= {1'b0, occupied[5:1]};
+        end
+    end
+
+    // queue entries and head select
+    reg [6*TOKEN_BITS-1:0] queue;
+    wire [6*TOKEN_BITS-1:0] queue_head;
+
+    generate
+        for (entry = 0; entry < 6; entry = entry + 1) begin : g_entry
+            always @(posedge clk) begin
+                if (token_valid & tail[entry])
+                    queue[entry*TOKEN_BITS +: TOKEN_BITS] <= incoming;
+            end
+
+            assign queue_head[entry*TOKEN_BITS +: TOKEN_BITS] = {TOKEN_BITS{head[entry]}} & queue[entry*TOKEN_BITS +: TOKEN_BITS];
+        end
+    endgenerate
+
+    // output registers
+    wire [TOKEN_BITS-1:0] head_token = queue_head[0 +: TOKEN_BITS] | queue_head[TOKEN_BITS +: TOKEN_BITS] | queue_head[2*TOKEN_BITS +: TOKEN_BITS] | queue_head[3*TOKEN_BITS +: TOKEN_BITS] | queue_head[4*TOKEN_BITS +: TOKEN_BITS] | queue_head[5*TOKEN_BITS +: TOKEN_BITS];
+    wire [TOKEN_BITS-1:0] source = occupied[0] ? head_token : incoming;
+    wire source_taken = rq_ready_next & (occupied[0] | token_valid);
+
+    reg v0_valid_r;
+    reg v0_error_r;
+    reg [511:0] v0_data_r;
+    reg v1_valid_r;
+    reg v1_error_r;
+    reg [511:0] v1_data_r;
+    reg sc_valid_r;
+    reg sc_error_r;
+    reg [31:0] sc_data_r;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            v0_valid_r <= 1'b0;
+            v0_error_r <= 1'b0;
+            v1_valid_r <= 1'b0;
+            v1_error_r <= 1'b0;
+            sc_valid_r <= 1'b0;
+            sc_error_r <= 1'b0;
+        end else begin
+            v0_valid_r <= source_taken & source[V0_BASE];
+            v0_error_r <= source_taken & source[V0_BASE] & source[V0_BASE+1];
+            v1_valid_r <= source_taken & source[V1_BASE];
+            v1_error_r <= source_taken & source[V1_BASE] & source[V1_BASE+1];
+            sc_valid_r <= source_taken & source[SC_BASE];
+            sc_error_r <= source_taken & source[SC_BASE] & source[SC_BASE+1];
+        end
+    end
+
+    always @(posedge clk) begin
+        v0_data_r <= source[V0_BASE+2 +: 512];
+        v1_data_r <= source[V1_BASE+2 +: 512];
+        sc_data_r <= source[SC_BASE+2 +: 32];
+    end
+
+    assign ld_v0_valid = v0_valid_r;
+    assign ld_v0_error = v0_error_r;
+    assign ld_v0_data = v0_data_r;
+    assign ld_v1_valid = v1_valid_r;
+    assign ld_v1_error = v1_error_r;
+    assign ld_v1_data = v1_data_r;
+    assign ld_sc_valid = sc_valid_r;
+    assign ld_sc_error = sc_error_r;
+    assign ld_sc_data = sc_data_r;
+
+endmodule
