@@ -39,7 +39,7 @@ Resets
 
 ``rst_n`` and ``rst_rp_n`` are asynchronous and active low. The block
 synchronizes both edges of each, so the clocks must run while a reset is
-asserted. Minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``clk_rp``
+asserted. Minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 5 ``clk_rp``
 cycles for ``rst_rp_n`` and for both together. Both together are a cold reset,
 the only reset that clears the registers and the DMA queue.
 

@@ -267,9 +267,9 @@ Reset              Minimum length    Effect
 =================  ================  ===================================================
 ``rst_n`` alone    8 ``clk`` cycles  core reset: loads in flight return no data, the
                                      pipeline empties, registers and DMA queue are kept
-``rst_rp_n`` alone 4 ``clk_rp``      register-port reset: the port returns to idle
+``rst_rp_n`` alone 5 ``clk_rp``      register-port reset: the port returns to idle
                    cycles
-both low together  4 ``clk_rp``      cold reset: everything above, and the registers
+both low together  5 ``clk_rp``      cold reset: everything above, and the registers
                    cycles            and the DMA queue are cleared
 =================  ================  ===================================================
 
@@ -293,7 +293,8 @@ the error log are kept.
 
 A register transfer that the core side has already acknowledged completes
 with its data. One that it has not waits, without ``rp_ack``, until the reset
-ends, and then completes.
+ends, and then completes. The core side takes no access while either reset
+pin is seen asserted.
 
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~

@@ -41,6 +41,20 @@ words is conflict free. Bank ``b`` lies in partition ``b div B`` (0 NW, 1 NE,
 above R names the same word as ``w - R``, which is what the row taken modulo
 256 gives.
 
+Size
+----
+
+Cells were counted at the first synthesis (run record *First synthesis and the
+bank count*). With clock gates on the enabled register groups, the top comes
+to about 72,000 cells and a partition to about 21,000 at B = 8, so about
+155,000 in all against the mission's estimate of 113,000 (17,000 at the top
+and 24,000 a partition). The top is the part that is off. The ten-stage
+pipeline places 17,675 flops there, the six-entry output queue alone holding
+6,400 of them, and every ASAP7 scan flop has only an inverted output. B = 6
+would come nearer the total but needs a division by 24 in every lane's hash,
+which does not fit the AG cycle, so B stays at 8 with 36 macros. These are the
+planned sizes from now on.
+
 Pipeline
 --------
 

@@ -16,6 +16,7 @@ module tcm_register_port (
     input  wire                         clk,
     input  wire                         core_reset,
     input  wire                         cold_reset,
+    input  wire                         rp_reset_seen,
     output wire                         access,
     output wire                         access_write,
     output wire [3:0]                   access_addr,
@@ -97,7 +98,10 @@ module tcm_register_port (
 
     // A core reset blocks only the rise of the acknowledge, so a transfer
     // that was acknowledged before it still completes with its data.
-    wire acknowledge_rise = request_seen & ~acknowledge & ~core_reset & ~cold_reset;
+    // The clk_rp side's own reset acts about two clk_rp cycles after the pin,
+    // so a request flop left over from power-on or an abandoned transfer may
+    // still be high here. No access is taken while the pin is seen asserted.
+    wire acknowledge_rise = request_seen & ~acknowledge & ~core_reset & ~cold_reset & ~rp_reset_seen;
 
     always @(posedge clk) begin
         if (cold_reset)

@@ -469,6 +469,7 @@ module tcm_top #(
         .clk(clk),
         .core_reset(core_reset),
         .cold_reset(cold_reset),
+        .rp_reset_seen(rp_reset_seen),
         .access(access),
         .access_write(access_write),
         .access_addr(access_addr),
