@@ -1,0 +1,110 @@
+# Copperhead-TCM build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD := build/flow
+PLATFORM := asap7
+
+# The platform overwrites DONT_USE_CELLS, so it is given on make's command line.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+.PHONY: all test clean-flow
+all: tcm_top-place
+
+# Reference model and testbench
+# Their rules live beside them and add to the test target.
+-include model/model.mk
+-include tb/bench.mk
+
+test::
+
+# ORFS on one level
+orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+    DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+    WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+    NUM_CORES=$(NUM_CORES) \
+    DONT_USE_CELLS='$(DONT_USE)' \
+    $(2)
+
+results = $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
+stamps = $(BUILD)/$(1)/stamps
+stage = flow/stage.sh $(stamps)/$(2) $(3) -- $(4) "dont_use=$(DONT_USE)" --
+
+rtl := $(sort $(wildcard rtl/*.v rtl/*.vh))
+floorplan_hooks = flow/$(1)/config.mk $(filter-out %/registers.tcl %/release.tcl,$(wildcard flow/$(1)/*.tcl)) flow/pins.tcl flow/scan_swap.tcl
+place_hooks = flow/$(1)/config.mk flow/scan_stitch.tcl $(wildcard flow/$(1)/registers.tcl flow/$(1)/release.tcl)
+late_hooks = flow/$(1)/config.mk
+
+# Stages of a level
+# Synthesis keys on the RTL and constraints, and the floorplan on the netlist
+# that yosys wrote, so a change elsewhere in rtl/ that leaves the netlist alone
+# stops there.
+define level_stages
+.PHONY: $(1)-synth $(1)-synth-run $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-check $(1)-timing
+
+# Scan flops replace the plain ones right after synthesis.
+$(1)-synth: $(2)
+	@$(call stage,$(1),synth,$(call results,$(1))/1_synth.odb,$(rtl) $(wildcard constraints/$(1)*.sdc) flow/grade.tcl flow/scan_swap.tcl flow/$(1)/config.mk) \
+	    $(MAKE) --no-print-directory $(1)-synth-run
+
+$(1)-synth-run:
+	$(call orfs,$(1),do-yosys-canonicalize do-yosys do-1_synth)
+	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl)
+
+$(1)-floorplan: $(1)-synth
+	@$(call stage,$(1),floorplan,$(call results,$(1))/2_floorplan.odb,$(call results,$(1))/1_2_yosys.v $(call results,$(1))/1_synth.sdc $(call floorplan_hooks,$(1)) $(3)) \
+	    $(call orfs,$(1),do-floorplan)
+
+$(1)-place: $(1)-floorplan
+	@$(call stage,$(1),place,$(call results,$(1))/3_place.odb,$(stamps)/floorplan $(call place_hooks,$(1))) \
+	    $(call orfs,$(1),do-place)
+
+$(1)-cts: $(1)-place
+	@$(call stage,$(1),cts,$(call results,$(1))/4_cts.odb,$(stamps)/place $(call late_hooks,$(1))) \
+	    $(call orfs,$(1),do-cts)
+
+$(1)-route: $(1)-cts
+	@$(call stage,$(1),route,$(call results,$(1))/5_route.odb,$(stamps)/cts $(call late_hooks,$(1))) \
+	    $(call orfs,$(1),do-route)
+
+$(1)-check: $(1)-place
+	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$(CURDIR)/$(call results,$(1))/3_place.odb)
+
+$(1)-timing: $(1)-place
+	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TCM_STAGE=3_place)
+
+$(1)-final: $(1)-route
+	@$(call stage,$(1),final,$(call results,$(1))/6_final.odb,$(stamps)/route $(call late_hooks,$(1))) \
+	    $(call orfs,$(1),do-finish)
+endef
+
+# Partition abstract
+# Read by the top as a macro, one Liberty view per corner, each written in a
+# session with only that corner loaded. It comes from the placed partition
+# until the partition is routed.
+part_abstract := $(BUILD)/tcm_part/abstract
+part_views := $(part_abstract)/tcm_part.lef $(addprefix $(part_abstract)/tcm_part_,slow.lib typical.lib fast.lib)
+
+.PHONY: tcm_part-abstract tcm_part-views
+tcm_part-abstract: tcm_part-place
+	@$(call stage,tcm_part,abstract,$(part_abstract)/tcm_part_fast.lib,$(stamps)/place flow/abstract.tcl constraints/tcm_part.sdc constraints/tcm_part_func.sdc) \
+	    $(MAKE) --no-print-directory tcm_part-views
+
+tcm_part-views:
+	mkdir -p $(part_abstract)
+	$(call orfs,tcm_part,run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl TCM_ABSTRACT=$(CURDIR)/$(part_abstract) TCM_VIEW_CORNER=slow)
+	$(call orfs,tcm_part,run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl TCM_ABSTRACT=$(CURDIR)/$(part_abstract) TCM_VIEW_CORNER=typical)
+	$(call orfs,tcm_part,run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl TCM_ABSTRACT=$(CURDIR)/$(part_abstract) TCM_VIEW_CORNER=fast)
+
+$(eval $(call level_stages,tcm_part,,))
+$(eval $(call level_stages,tcm_top,tcm_part-abstract,$(part_views)))
+
+# Checks in CI
+# The partition through global placement with its floorplan check and timing,
+# and the top's netlist for its early sign-off.
+.PHONY: ci-flow
+ci-flow: tcm_part-check tcm_part-timing tcm_top-synth
+
+clean-flow:
+	rm -rf $(BUILD)/tcm_part $(BUILD)/tcm_top

@@ -1,0 +1,6 @@
+# Scan shift mode, both clocks at 10 ns
+set mode shift
+
+# The flow reads a copy of this file elsewhere, so paths start at the checkout.
+set root [expr {[info exists ::env(TCM_ROOT)] ? $::env(TCM_ROOT) : [pwd]}]
+source [file join $root constraints tcm_top.sdc]

@@ -1,0 +1,38 @@
+# Partition abstract, the LEF and one Liberty view for TCM_VIEW_CORNER
+# Each view is written in a session with only its corner loaded. With several
+# corners loaded the fast view gets the slow clock-to-output, which hides hold
+# misses at the top. The SDC is read without set_driving_cell, because
+# write_timing_model would count the clock port's driver into every arc.
+
+set corner $::env(TCM_VIEW_CORNER)
+set source_stage [expr {[info exists ::env(TCM_ABSTRACT_SOURCE)] ? $::env(TCM_ABSTRACT_SOURCE) : "3_place"}]
+set output $::env(TCM_ABSTRACT)
+
+source $::env(PLATFORM_TCL)
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/$source_stage.odb
+
+set mode func
+set drive_ports 0
+set root $::env(TCM_ROOT)
+source $root/constraints/tcm_part.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+if {![string match 3_* $source_stage]} {
+    set_propagated_clock [all_clocks]
+}
+if {[file exists $::env(RESULTS_DIR)/$source_stage.spef]} {
+    read_spef $::env(RESULTS_DIR)/$source_stage.spef
+} else {
+    estimate_parasitics -placement
+}
+
+# write_timing_model adds the source latency to every arc.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name tcm_part_$corner $output/tcm_part_$corner.lib
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $output/tcm_part.lef
+}
