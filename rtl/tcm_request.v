@@ -5,6 +5,7 @@ module tcm_request #(
     input  wire                         clk,
     input  wire                         core_reset,
     input  wire                         advance,
+    input  wire                         hash_skewed,
 
     input  wire                         rq_v0_valid,
     input  wire                         rq_v0_store,
@@ -38,7 +39,8 @@ module tcm_request #(
     output reg                          sc_valid,
     output reg                          sc_store,
     output reg  [9:0]                   sc_addr,
-    output reg  [31:0]                  sc_wdata
+    output reg  [31:0]                  sc_wdata,
+    output reg                          skewed
 );
 
     // valid bits
@@ -70,6 +72,15 @@ module tcm_request #(
             sc_store <= rq_sc_store;
             sc_addr <= rq_sc_addr;
             sc_wdata <= rq_sc_wdata;
+        end
+    end
+
+    // The hash mode is taken with the bundle, which is the register rule
+    // (bundles taken after rp_ack rises use the new mode) and keeps the
+    // register file's flop off the hash paths.
+    always @(posedge clk) begin
+        if (advance) begin
+            skewed <= hash_skewed;
         end
     end
 

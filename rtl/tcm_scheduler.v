@@ -83,6 +83,7 @@ module tcm_scheduler #(
     assign advance = rq_ready;
 
     // RQ
+    wire request_skewed;
     wire request_v0_valid;
     wire request_v0_store;
     wire [1:0] request_v0_mode;
@@ -106,6 +107,7 @@ module tcm_scheduler #(
         .clk(clk),
         .core_reset(core_reset),
         .advance(advance),
+        .hash_skewed(hash_skewed),
         .rq_v0_valid(rq_v0_valid),
         .rq_v0_store(rq_v0_store),
         .rq_v0_mode(rq_v0_mode),
@@ -137,7 +139,8 @@ module tcm_scheduler #(
         .sc_valid(request_sc_valid),
         .sc_store(request_sc_store),
         .sc_addr(request_sc_addr),
-        .sc_wdata(request_sc_wdata)
+        .sc_wdata(request_sc_wdata),
+        .skewed(request_skewed)
     );
 
     // AG
@@ -166,7 +169,7 @@ module tcm_scheduler #(
         .clk(clk),
         .core_reset(core_reset),
         .advance(advance),
-        .hash_skewed(hash_skewed),
+        .hash_skewed(request_skewed),
         .inject_vector(inject_vector),
         .inject_scalar(inject_scalar),
         .inject_vector_used(inject_vector_used),
