@@ -50,7 +50,7 @@ Ordinary operation
      - serious
      - A write never shares its bank's pass, DMA words use idle banks only,
        and duplicate store words are reduced to the highest lane in every mode.
-     - ``+test=dma`` (stride 0 and R stores, DMA and stores to one word)
+     - ``+test=dma`` (stride 0 and 1,024 stores, DMA and stores to one word)
    * - O4
      - Slot 0 lanes read in one bundle and write in the next, but ``pi_``
        carried no kind, and parity injection had no route to the partitions.
@@ -63,7 +63,8 @@ Ordinary operation
      - minor
      - Partitions return an error bit per halfword, and MG masks the dropped
        halves.
-     - ``+test=registers`` (injected errors under unaligned loads)
+     - not covered at the ports: injection inverts both halfwords of a word,
+       so a dropped half in error cannot be made on its own. Open.
 
 Limits, errors and mode changes
 -------------------------------
@@ -229,3 +230,23 @@ Found during implementation
      - No skid entry. ``rq_ready`` and the front end's advance are one
        register.
      - ``+test=random``, ``tcm_pipeline.m``
+   * - D4
+     - A request flop left high at power-on, or by an abandoned transfer, was
+       served by the core side after a cold reset, because the clk_rp side's
+       own reset acts two ``clk_rp`` cycles after the pin. With ``rst_rp_n``
+       held four ``clk_rp`` cycles the core side saw the pin released before
+       it saw the request fall.
+     - serious
+     - The core side takes no register access while the synchronized
+       ``rst_rp_n`` is asserted, and the minimum register-port reset is five
+       ``clk_rp`` cycles.
+     - ``tcm_messages.m``, ``+test=reset_cold``
+   * - D5
+     - A core reset of two ``clk`` edges left ``core_reset`` high for one
+       cycle, and a load in its PO cycle reached MG and returned data after
+       the reset.
+     - minor
+     - The minimum ``rst_n`` is eight ``clk`` cycles, well above the three
+       that the model needs.
+     - ``tcm_messages.m``, ``+test=reset_cold`` (minimum lengths)
+

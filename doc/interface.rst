@@ -102,8 +102,8 @@ names word ``w - R``.
 Slot 1 only loads, and ``rq_v1_store`` does not exist. Slot 0 loads, or
 stores whole words when ``rq_v0_store`` is set, lane ``i`` storing
 ``rq_v0_wdata[32 i +: 32]``. When several store lanes of one access name the
-same word (a stride of 0, a stride of R, or equal offsets), the highest lane's
-data is written.
+same word (a stride of 0, a stride whose multiples wrap onto one word such as
+1,024 at 32 banks, or equal offsets), the highest lane's data is written.
 
 Load data
 ~~~~~~~~~

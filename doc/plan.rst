@@ -89,9 +89,11 @@ the plan's skid entry is not needed: the bundle presented in the first stall
 cycle is simply not taken.
 
 Everything after GR runs every cycle and never stalls. A pass that is not its
-token's last one only accumulates in MG. When a token's last pass reaches LD
-while ``rq_ready`` is low for the next cycle, the token waits in the output
-queue. Between the take and the output there are always nine tokens in flight,
+token's last one only accumulates in MG. LD moves exactly one token to the
+output registers for each cycle with ``rq_ready`` high, the queue's head if
+there is one and the arriving token otherwise, so a token always leaves in its
+tenth ready cycle. A core reset fills the stages behind GR with empty tokens,
+which keeps the count right from the first ready cycle after the reset. Between the take and the output there are always nine tokens in flight,
 four of them in the front end and one in GR, so at most six tokens can be
 between GR and the output when a stall starts. The queue holds six.
 
@@ -185,6 +187,15 @@ queue's logic goes into reset. The register-port reset is also synchronized
 into the core domain, and ``cold_reset`` is high while both are seen asserted.
 The partitions get ``rst_n`` from a register at the top, one cycle after
 ``core_reset``.
+
+The register port's core side raises its acknowledge, and so takes the
+register access, only while neither ``core_reset`` nor the synchronized
+``rst_rp_n`` is asserted. The clk_rp side's own reset acts two ``clk_rp``
+cycles after the pin, so without that rule a request flop left high at power-on
+would be served after a cold reset. The protocol models (*Copperhead-TCM
+protocol models*) found this case and also set the minimum reset lengths: 8
+``clk`` cycles for ``rst_n``, 5 ``clk_rp`` cycles for ``rst_rp_n`` and for both
+together. A partition in reset does not clock its banks.
 
 In test mode each reset synchronizer is bypassed, so that the reset pins
 control the internal resets during scan capture.

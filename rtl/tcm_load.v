@@ -2,8 +2,12 @@
 // either goes straight to the ld_* registers or waits in a six-entry output
 // queue while rq_ready is low. The queue is a ring with one-hot pointers, and
 // the output registers only choose between the head entry and the incoming
-// token.
-module tcm_load (
+// token. The error log is fed from the ld_* registers, so that it counts only
+// results that leave the ports, and each token carries its first error's bank
+// and row through the queue.
+module tcm_load #(
+    parameter integer LOCAL_BITS = 3
+) (
     input  wire                         clk,
     input  wire                         core_reset,
     input  wire                         rq_ready_next,
@@ -20,6 +24,12 @@ module tcm_load (
     input  wire                         sc_load,
     input  wire [31:0]                  sc_data,
     input  wire                         sc_error,
+    input  wire                         error_found,
+    input  wire [1:0]                   error_part,
+    input  wire [LOCAL_BITS-1:0]        error_local,
+    input  wire [7:0]                   error_row,
+    input  wire [1:0]                   sc_error_bank,
+    input  wire [7:0]                   sc_error_row,
 
     output wire                         ld_v0_valid,
     output wire [511:0]                 ld_v0_data,
@@ -29,7 +39,13 @@ module tcm_load (
     output wire                         ld_v1_error,
     output wire                         ld_sc_valid,
     output wire [31:0]                  ld_sc_data,
-    output wire                         ld_sc_error
+    output wire                         ld_sc_error,
+    output wire                         log_found,
+    output wire [1:0]                   log_part,
+    output wire [LOCAL_BITS-1:0]        log_local,
+    output wire [7:0]                   log_row,
+    output wire [1:0]                   log_sc_bank,
+    output wire [7:0]                   log_sc_row
 );
 
     genvar entry;
@@ -39,14 +55,17 @@ module tcm_load (
     localparam integer V0_BASE = 0;
     localparam integer V1_BASE = SLOT_BITS;
     localparam integer SC_BASE = 2 * SLOT_BITS;
-    localparam integer TOKEN_BITS = 2 * SLOT_BITS + 34;
+    localparam integer LOG_BASE = 2 * SLOT_BITS + 34;
+    localparam integer LOG_BITS = 21 + LOCAL_BITS;
+    localparam integer TOKEN_BITS = LOG_BASE + LOG_BITS;
 
     // halfword rotate
     wire [511:0] v0_data = v0_odd ? v0_lanes[16 +: 512] : v0_lanes[0 +: 512];
     wire [511:0] v1_data = v1_odd ? v1_lanes[16 +: 512] : v1_lanes[0 +: 512];
     // The high half of lane 16 never reaches a load.
     wire lanes_unused = ^{v0_lanes[543:528], v1_lanes[543:528]};
-    wire [TOKEN_BITS-1:0] incoming = {sc_data, sc_error, sc_load, v1_data, v1_error, v1_load, v0_data, v0_error, v0_load};
+    wire [LOG_BITS-1:0] error_record = {sc_error_row, sc_error_bank, error_row, error_local, error_part, error_found};
+    wire [TOKEN_BITS-1:0] incoming = {error_record, sc_data, sc_error, sc_load, v1_data, v1_error, v1_load, v0_data, v0_error, v0_load};
 
     // queue control
     // Pointers are one-hot, and occupied is a thermometer code of the count.
@@ -107,6 +126,7 @@ module tcm_load (
     reg sc_valid_r;
     reg sc_error_r;
     reg [31:0] sc_data_r;
+    reg [LOG_BITS-1:0] record_r;
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -130,6 +150,7 @@ module tcm_load (
         v0_data_r <= source[V0_BASE+2 +: 512];
         v1_data_r <= source[V1_BASE+2 +: 512];
         sc_data_r <= source[SC_BASE+2 +: 32];
+        record_r <= source[LOG_BASE +: LOG_BITS];
     end
 
     assign ld_v0_valid = v0_valid_r;
@@ -141,5 +162,11 @@ module tcm_load (
     assign ld_sc_valid = sc_valid_r;
     assign ld_sc_error = sc_error_r;
     assign ld_sc_data = sc_data_r;
+    assign log_found = record_r[0];
+    assign log_part = record_r[1 +: 2];
+    assign log_local = record_r[3 +: LOCAL_BITS];
+    assign log_row = record_r[3+LOCAL_BITS +: 8];
+    assign log_sc_bank = record_r[11+LOCAL_BITS +: 2];
+    assign log_sc_row = record_r[13+LOCAL_BITS +: 8];
 
 endmodule

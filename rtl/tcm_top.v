@@ -350,7 +350,6 @@ module tcm_top #(
     wire sc_result_error;
     wire [1:0] sc_result_bank;
     wire [7:0] sc_result_row;
-    wire sc_error_event;
 
     tcm_scalar u_scalar (
         .clk(clk),
@@ -371,10 +370,22 @@ module tcm_top #(
         .result_row(sc_result_row)
     );
 
-    assign sc_error_event = sc_result_valid & sc_result_error;
-
     // output stage
-    tcm_load u_load (
+    wire log_found;
+    wire [1:0] log_part;
+    wire [LOCAL_BITS-1:0] log_local;
+    wire [7:0] log_row;
+    wire [1:0] log_sc_bank;
+    wire [7:0] log_sc_row;
+    wire log_event;
+    wire log_v0_error;
+    wire log_v1_error;
+    wire log_sc_error;
+    wire log_vector_found;
+
+    tcm_load #(
+        .LOCAL_BITS(LOCAL_BITS)
+    ) u_load (
         .clk(clk),
         .core_reset(core_reset),
         .rq_ready_next(rq_ready_next),
@@ -390,6 +401,12 @@ module tcm_top #(
         .sc_load(sc_result_valid),
         .sc_data(sc_result_data),
         .sc_error(sc_result_error),
+        .error_found(error_found),
+        .error_part(error_part),
+        .error_local(error_local),
+        .error_row(error_row),
+        .sc_error_bank(sc_result_bank),
+        .sc_error_row(sc_result_row),
         .ld_v0_valid(ld_v0_valid),
         .ld_v0_data(ld_v0_data),
         .ld_v0_error(ld_v0_error),
@@ -398,8 +415,22 @@ module tcm_top #(
         .ld_v1_error(ld_v1_error),
         .ld_sc_valid(ld_sc_valid),
         .ld_sc_data(ld_sc_data),
-        .ld_sc_error(ld_sc_error)
+        .ld_sc_error(ld_sc_error),
+        .log_found(log_found),
+        .log_part(log_part),
+        .log_local(log_local),
+        .log_row(log_row),
+        .log_sc_bank(log_sc_bank),
+        .log_sc_row(log_sc_row)
     );
+
+    // The error log sees results as they leave, so a core reset that drops a
+    // load in flight also drops its error.
+    assign log_v0_error = ld_v0_valid & ld_v0_error;
+    assign log_v1_error = ld_v1_valid & ld_v1_error;
+    assign log_sc_error = ld_sc_valid & ld_sc_error;
+    assign log_event = log_v0_error | log_v1_error | log_sc_error;
+    assign log_vector_found = log_found & (log_v0_error | log_v1_error);
 
     // DMA port
     tcm_dma #(
@@ -444,16 +475,16 @@ module tcm_top #(
         .inject_scalar(inject_scalar),
         .inject_vector_used(inject_vector_used),
         .inject_scalar_used(inject_scalar_used),
-        .token_valid(token_valid),
-        .v0_error(v0_error),
-        .v1_error(v1_error),
-        .sc_error(sc_error_event),
-        .vector_error_found(error_found),
-        .vector_error_part(error_part),
-        .vector_error_local(error_local),
-        .vector_error_row(error_row),
-        .scalar_error_bank(sc_result_bank),
-        .scalar_error_row(sc_result_row)
+        .token_valid(log_event),
+        .v0_error(log_v0_error),
+        .v1_error(log_v1_error),
+        .sc_error(log_sc_error),
+        .vector_error_found(log_vector_found),
+        .vector_error_part(log_part),
+        .vector_error_local(log_local),
+        .vector_error_row(log_row),
+        .scalar_error_bank(log_sc_bank),
+        .scalar_error_row(log_sc_row)
     );
 
     // register port crossing
