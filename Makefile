@@ -6,8 +6,10 @@ BUILD := build/flow
 PLATFORM := asap7
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line.
-# DFFHQx4 has no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin. The platform's list also bars ICG, which would keep
+# repair from sizing the top's clock gates. ABC can't map to an ICG anyway,
+# because its output has only a state function.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 .PHONY: all test clean-flow
 all: tcm_top-place
@@ -17,7 +19,16 @@ all: tcm_top-place
 -include model/model.mk
 -include tb/bench.mk
 
+# CI's checks, as the README names them
 test::
+	scripts/ci_test.sh
+
+# Other bank counts: synthesis at 6 and 10 banks per partition and the
+# bench's short runs there
+.PHONY: banks-check
+banks-check:
+	scripts/banks_check.sh
+	$(MAKE) --no-print-directory bench-banks
 
 # ORFS on one level
 orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
@@ -41,11 +52,11 @@ late_hooks = flow/$(1)/config.mk
 # that yosys wrote, so a change elsewhere in rtl/ that leaves the netlist alone
 # stops there.
 define level_stages
-.PHONY: $(1)-synth $(1)-synth-run $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-check $(1)-timing
+.PHONY: $(1)-synth $(1)-synth-run $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-check $(1)-timing $(1)-early-route
 
 # Scan flops replace the plain ones right after synthesis.
 $(1)-synth: $(2)
-	@$(call stage,$(1),synth,$(call results,$(1))/1_synth.odb,$(rtl) $(wildcard constraints/$(1)*.sdc) flow/grade.tcl flow/scan_swap.tcl flow/$(1)/config.mk) \
+	@$(call stage,$(1),synth,$(call results,$(1))/1_synth.odb,$(rtl) $(wildcard constraints/$(1)*.sdc) flow/grade.tcl flow/synth_clock_gates.tcl flow/scan_swap.tcl flow/$(1)/config.mk) \
 	    $(MAKE) --no-print-directory $(1)-synth-run
 
 $(1)-synth-run:
@@ -73,6 +84,10 @@ $(1)-check: $(1)-place
 
 $(1)-timing: $(1)-place
 	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TCM_STAGE=3_place)
+
+# Global route of the placed level, for its congestion before the tree is built
+$(1)-early-route: $(1)-place
+	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/early_route.tcl)
 
 $(1)-final: $(1)-route
 	@$(call stage,$(1),final,$(call results,$(1))/6_final.odb,$(stamps)/route $(call late_hooks,$(1))) \

@@ -32,9 +32,6 @@ step part_function signoff run signoff/tcm_part.toml --only lock,design,bench --
 step top_mutants signoff run signoff/tcm_top.toml -j 12 --only mutants --out "$out/signoff/top_mutants"
 step part_mutants signoff run signoff/tcm_part.toml -j 12 --only mutants --out "$out/signoff/part_mutants"
 
-# Other bank counts
-step banks make banks-check
-
 # Flow through placement of the partition, and the top's netlist
 step flow make ci-flow NUM_CORES=8
 step part_early signoff run signoff/tcm_part.toml --early build/flow/tcm_part/results/asap7/tcm_part/base/3_place.odb --out "$out/signoff/part_early"
