@@ -211,6 +211,72 @@ core side of the register port     kept, see below cleared
 bank contents                      kept            kept
 =================================  ==============  ================
 
+Floorplan
+---------
+
+A partition is 1.2:1 at 47% starting utilization. Its synthesized cells, scan
+flops counted, take 2,937 um2 and its eight banks 3,000 um2 (8.93 by 42 um
+each), so the core is 123.2 by 102.9 um and the die 125.3 by 105.0 um. The
+banks stand in mirrored pairs along the south edge with their pin edges (all
+pins are on the macro's left edge, M4) facing each other, so that each pair
+shares one channel of wiring. Requests enter on the north edge and the lane
+set leaves on the west edge.
+
+==================  =====  ===========  ===========================================
+Edge                Pins   Layers       Tracks
+==================  =====  ===========  ===========================================
+north, ``pi_*``     1,110  M5           one pin on every second track of 123 um
+west, ``po_*``      1,164  M4, M6       both layers across 103 um
+==================  =====  ===========  ===========================================
+
+North pins use M5 only. A copy mirrored about Y cannot keep M3 and M5 pins on
+their tracks at once, because the two layers' tracks start at offsets that do
+not line up.
+
+The top is 1.3:1 and holds the four partitions in a 2x2 array with 12 um
+channels on its south edge. The east column is mirrored about Y, so every lane
+set leaves toward the nearer side strip. The north band holds the scheduler,
+merge and output stages and carries the horizontal routes between them. About
+2,500 nets cross the die's vertical centre line: the requests that go to both
+columns, the lane sets that meet in the final merge, and one slot's lane
+indices. Over the partitions only M7 is free, and it runs vertically, so the
+crossings use M4 and M6 in the band (about 36 usable tracks per micron once the
+cells' M2 is counted out), which needs about 70 um. The band is set to 100 um
+to leave room for the top's 11,400 um2 of cells and their repair buffers, and
+the side strips take the rest of the 1.3:1 width. The four scalar banks stand
+at the ends of the band, where their blockage of M1 to M4 does not cut the
+crossings. The outline arithmetic is in ``flow/tcm_top/outline.tcl`` and the
+global-route check of the band is recorded in ``runs/``.
+
+Clocks, power and scan
+----------------------
+
+The clock enters at the southeast corner. Insertion is budgeted at about 250
+ps at the top and 300 ps inside a partition, against the 595 ps limit from the
+corner pin to any sink, with at most 100 ps of skew across all levels. Above
+the leaf level clock nets use M5 and M6 in partitions and M6 and M7 at the top.
+The banks' clock pins are hung on the register tree after the tree is built,
+so that they are balanced with the flops. Port budgets count from the mean
+arrival of the clock at the port registers (*Copperhead-TCM integration
+notes*).
+
+Across the partition boundary the top's registers keep 60% of the cycle for
+requests (``pi_*`` input delay 566 ps at the partition) and 75% for the
+returning lane sets (``po_*`` output delay 708 ps).
+
+Partitions route on M1 to M6 and bring their supplies out on M6. The top
+routes signals on M1 to M7 and carries power on M8 and M9, fed from the SoC
+grid at fixed points on M9. Of the 2.5% static drop allowed per rail, 0.5% is
+given to a partition and 2.0% to the top, because the top's grid is fed at
+points and carries the long runs. Each bank counts 1.5 mW.
+
+Scan flops (SDFH, which has only an inverted output) replace the plain flops
+right after synthesis and are stitched by placement into chains of at most 400
+flops: eight in each partition, one on ``clk_rp`` and up to 55 on ``clk`` at
+the top. Enabled register groups of 16 flops or more at the top get an ICG
+cell from synthesis, and its scan enable is joined to ``scan_en`` so that
+shift mode clocks every flop.
+
 Modules
 -------
 

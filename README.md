@@ -24,7 +24,7 @@ placed; clock trees, routing and GDS have not been run yet, so no full
 | Vector accesses per thousand cycles | at least 2,000 | 2,000 | testbench `+test=workload` |
 | Load latency, conflict-free | at most 10 cycles | 10 | testbench `+test=workload` |
 | Clock | 943.4 ps | placed, see below | `runs/` |
-| Setup at SS with derates, partition placed | within 47 ps of the period | −5.7 ps | `runs/03_partition_placement.rst` |
+| Setup at SS with derates, partition placed | within 47 ps of the period | −5.7 ps | `runs/02_partition_placement.rst` |
 | Setup at SS with derates, top placed | within 47 ps of the period | see `runs/04_top_placement.rst` | `runs/04_top_placement.rst` |
 | Top cells at synthesis (planned size 34,000, 1.5 times allowed) | 51,000 logic cells | about 60,000 (66,294 with buffers) | `runs/01_first_synthesis.rst` |
 | Partition cells at synthesis (planned 48,000) | 72,000 logic cells | 17,106 (20,630 with buffers) | `runs/01_first_synthesis.rst` |
