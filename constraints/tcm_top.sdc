@@ -22,6 +22,12 @@ if {$mode eq "func"} {
     # Functional mode holds the scan enable and the test bypasses off.
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "flow"} {
+    # The flow keeps scan_en free for hold repair on shift paths, but holds
+    # test_mode off. It only selects the reset bypass, and timed at the
+    # functional period its paths across the die drew hundreds of repair
+    # buffers for a pin that never changes in functional operation.
+    set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
     # Shift mode holds every flop on its scan input and bypasses the reset
     # synchronizers.

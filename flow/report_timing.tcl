@@ -17,3 +17,45 @@ report_checks -path_delay max -scene slow -group_path_count 40 -format end -digi
 report_checks -path_delay min -scene fast -group_path_count 3 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 puts "Wrote $report"
+
+# Worst path into each stage of the top
+# Endpoints are found by the register names that synthesis keeps, and the
+# partitions' pins stand for the boundary.
+if {$::env(DESIGN_NAME) eq "tcm_top"} {
+    set report $::env(REPORTS_DIR)/${stage}_stages.txt
+    file delete $report
+    set stage_groups {
+        RQ {u_scheduler.u_request* u_scheduler.request_*}
+        AG {u_scheduler.u_address* u_scheduler.address_*}
+        MX {u_scheduler.u_match* u_scheduler.match_*}
+        RC {u_scheduler.u_pass* u_scheduler.count_*}
+        GR {u_scheduler.u_grant*}
+        MG {u_merge*}
+        LD {u_load*}
+        DMA {u_dma*}
+    }
+    foreach {name patterns} $stage_groups {
+        set endpoints {}
+        foreach pattern $patterns {
+            lappend endpoints {*}[get_pins -quiet $pattern/D]
+        }
+        set channel [open $report a]
+        puts $channel "\n==== $name, [llength $endpoints] endpoints"
+        close $channel
+        if {[llength $endpoints] > 0} {
+            report_checks -path_delay max -scene slow -to $endpoints -fields {fanout} -digits 1 >> $report
+        }
+    }
+
+    set partition_inputs [get_pins -of_objects [get_cells u_part_*] -filter "direction == input"]
+    set partition_outputs [get_pins -of_objects [get_cells u_part_*] -filter "direction == output"]
+    set channel [open $report a]
+    puts $channel "\n==== into the partitions"
+    close $channel
+    report_checks -path_delay max -scene slow -to $partition_inputs -fields {fanout} -digits 1 >> $report
+    set channel [open $report a]
+    puts $channel "\n==== out of the partitions"
+    close $channel
+    report_checks -path_delay max -scene slow -through $partition_outputs -fields {fanout} -digits 1 >> $report
+    puts "Wrote $report"
+}

@@ -53,4 +53,42 @@ foreach name $kept {
     utl::warn FLW 903 "Flop without a scan twin: $name"
 }
 
+# Clock gate test enables
+# Synthesis ties each ICG's SE low. We join it to scan_en, so that shift mode
+# clocks every flop whatever the enables hold.
+set gates 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    set tie_net [$test_enable getNet]
+    if {$tie_net ne "NULL" && $tie_net ni $tie_nets} {
+        lappend tie_nets $tie_net
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+}
+
+foreach net $tie_nets {
+    set loads 0
+    set drivers {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            lappend drivers [$term getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        foreach driver $drivers {
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+    }
+}
+utl::info FLW 904 "Joined $gates clock gates to scan_en"
+
 write_db $netlist

@@ -3,7 +3,7 @@
 # The stock script maps every enable to a mux in front of each flop, about two
 # cells a flop here. We run it unchanged except for one clockgate pass ahead of
 # the flop mapping. The ICG's scan enable is tied low here and joined to
-# scan_en by the scan insertion step after floorplan.
+# scan_en by the scan swap that follows synthesis.
 set stock [open $::env(SCRIPTS_DIR)/synth.tcl]
 set script [read $stock]
 close $stock

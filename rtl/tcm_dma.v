@@ -127,6 +127,15 @@ module tcm_dma #(
     assign word_pending = {4{head_valid}} & ~granted;
     assign head_data = entry_data[head];
 
+    // The hash mode is copied next to the queue, so that the register file's
+    // flop across the die stays off the paths into the grant logic. A word is
+    // hashed with the mode of the cycle before its grant.
+    reg skewed;
+
+    always @(posedge clk) begin
+        skewed <= hash_skewed;
+    end
+
     // word placement
     genvar k;
     generate
@@ -141,7 +150,7 @@ module tcm_dma #(
                 .WORD_BITS(WORD_BITS)
             ) u_hash (
                 .word(vector_word),
-                .skewed(hash_skewed),
+                .skewed(skewed),
                 .part(word_part[2*k+1:2*k]),
                 .bank_local(word_local[LOCAL_BITS*k+LOCAL_BITS-1:LOCAL_BITS*k]),
                 .row(vector_row)

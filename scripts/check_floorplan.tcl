@@ -1,6 +1,6 @@
 # Floorplan and scan check of a placed level, against its flow settings
 # Run in the level's ORFS environment with CHECK_ODB naming the database:
-#   make check-floorplan
+#   make tcm_part-check, make tcm_top-check
 # Exits with 1 on any miss.
 
 set misses 0
@@ -48,6 +48,29 @@ if {[info exists ::env(TCM_UTILIZATION)]} {
         miss [format "starting utilization %.1f%%, target %s%%" $start $::env(TCM_UTILIZATION)]
     } else {
         pass [format "starting utilization %.1f%%" $start]
+    }
+}
+
+# Starting utilization outside the macros
+if {[info exists ::env(TCM_FREE_UTILIZATION)]} {
+    set synth_db [odb::dbDatabase_create]
+    odb::read_db $synth_db $results/1_synth.odb
+    set synth_cells 0.0
+    set synth_macros 0.0
+    foreach inst [[[$synth_db getChip] getBlock] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set synth_macros [expr {$synth_macros + $area}]
+        } else {
+            set synth_cells [expr {$synth_cells + $area}]
+        }
+    }
+    set start [expr {100.0 * $synth_cells / ($core_width * $core_height - $synth_macros)}]
+    if {$start > $::env(TCM_FREE_UTILIZATION)} {
+        miss [format "starting utilization outside the macros %.1f%%, limit %s%%" $start $::env(TCM_FREE_UTILIZATION)]
+    } else {
+        pass [format "starting utilization outside the macros %.1f%%" $start]
     }
 }
 
@@ -197,14 +220,16 @@ if {$pin_misses == 0} {
     miss "$pin_misses port misses in all"
 }
 
-# Clock pin at the centre of its edge
-set clock_port [$block findBTerm clk]
-set clock_box [[lindex [$clock_port getBPins] 0] getBBox]
-set offset [expr {abs(([um [$clock_box xMin]] + [um [$clock_box xMax]]) / 2 - [um [$die xMax]] / 2)}]
-if {$offset > 2.0} {
-    miss [format "clk is %.1f um off the centre of the north edge" $offset]
-} else {
-    pass [format "clk %.2f um from the centre of the north edge" $offset]
+# Partition clock pin at the centre of its north edge
+if {$design eq "tcm_part"} {
+    set clock_port [$block findBTerm clk]
+    set clock_box [[lindex [$clock_port getBPins] 0] getBBox]
+    set offset [expr {abs(([um [$clock_box xMin]] + [um [$clock_box xMax]]) / 2 - [um [$die xMax]] / 2)}]
+    if {$offset > 2.0} {
+        miss [format "clk is %.1f um off the centre of the north edge" $offset]
+    } else {
+        pass [format "clk %.2f um from the centre of the north edge" $offset]
+    }
 }
 
 # Macros
@@ -286,6 +311,28 @@ if {$design eq "tcm_top"} {
     }
     if {[llength $banks] != 4} {
         miss "[llength $banks] scalar banks, wanted 4"
+    }
+
+    # Hard placement blockage over each partition
+    set open_partitions {}
+    foreach partition $partitions {
+        set keep [$partition getBBox]
+        set covered 0
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {![$blockage isSoft] && [$box xMin] <= [$keep xMin] && [$box yMin] <= [$keep yMin]
+                && [$box xMax] >= [$keep xMax] && [$box yMax] >= [$keep yMax]} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            lappend open_partitions [$partition getName]
+        }
+    }
+    if {[llength $open_partitions] > 0} {
+        miss "no placement blockage over [join $open_partitions {, }]"
+    } else {
+        pass "placement blockages over the [llength $partitions] partitions"
     }
 }
 

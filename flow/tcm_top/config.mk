@@ -20,6 +20,12 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
+# Clock gates
+# Only register groups of 16 bits or more get a gate. Smaller ones keep their
+# enable mux, which costs less than a gate and its share of the tree.
+export SYNTH_SCRIPT = $(TCM_FLOW)/synth_clock_gates.tcl
+export TCM_CLOCK_GATE_MIN = 16
+
 # Macros
 # The partition's views are its abstract, taken from the placed partition
 # until the partition is routed.
@@ -34,9 +40,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2
 export HOLD_SLACK_MARGIN = 10
 
 # Floorplan
+# The band's height is set by its horizontal routes. The last placement put
+# about 3,600 of them across the middle of a 70 um band, and M2, M4 and M6 give
+# about 36 usable tracks a micron there, so the band is 100 um.
 export TCM_ASPECT = 1.3
 export TCM_CHANNEL = 12
-export TCM_BAND = 70
+export TCM_BAND = 100
+export TCM_FREE_UTILIZATION = 45
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(TCM_FLOW)/tcm_top/outline.tcl
 export FOOTPRINT_TCL = $(TCM_FLOW)/tcm_top/pins.tcl
@@ -49,9 +59,8 @@ export PDN_TCL = $(TCM_FLOW)/tcm_top/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(TCM_FLOW)/scan_stitch.tcl
-# Repair puts buffers on the long nets over the partitions, up to 60 um from
-# the nearest row, and legalization must be allowed to carry them that far
-# (microns, x and y).
+# Repair still puts buffers on the long nets over the partitions, up to half a
+# partition from the nearest free row. The limit is in microns, x and y.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {70 70}
 export TCM_SCAN_DOMAINS = clk 33 87 clk_rp 32 32
 export TCM_SCAN_LENGTH = 400

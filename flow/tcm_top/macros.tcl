@@ -61,6 +61,20 @@ place_macro -macro_name u_part_ne -location [list $east $north] -orientation MY 
 place_macro -macro_name u_part_sw -location [list $west $south] -orientation R0 -exact
 place_macro -macro_name u_part_se -location [list $east $south] -orientation MY -exact
 
+# Keep-outs over the partitions
+# Repair puts buffers along the long nets that cross a partition on M7, and
+# the legalizer then fails on those it can't carry off. A hard blockage over
+# each copy and its halo keeps the placer and the legalizer clear of it.
+# ORFS reads halo_x and halo_y after this script, so they keep their values.
+lassign $::env(MACRO_PLACE_HALO) keepout_x keepout_y
+set keepout_x [expr {round($keepout_x * $dbu)}]
+set keepout_y [expr {round($keepout_y * $dbu)}]
+foreach name {u_part_nw u_part_ne u_part_sw u_part_se} {
+    set box [[$block findInst $name] getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $keepout_x}] [expr {[$box yMin] - $keepout_y}] \
+        [expr {[$box xMax] + $keepout_x}] [expr {[$box yMax] + $keepout_y}]
+}
+
 # Scalar banks
 set banks {}
 foreach inst [$block getInsts] {

@@ -1,9 +1,8 @@
-# Top outline from the partition's size
+# Top outline from the partition's size and the band's routing
 # The partitions form a 2x2 array with 12 um channels on the core's south edge.
 # The north band above it holds the scheduler, merge and load stages and
-# carries the centre-line crossings on M4 and M6 (about 2,500 nets at 36
-# tracks a micron, so about 70 um). The die is 1.3:1, and the side strips take
-# the rest of its width.
+# carries the horizontal routes between them, the strips and the centre line.
+# The die is 1.3:1, and the side strips take the rest of its width.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,3 +38,30 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 
 utl::info FLW 911 [format "Outline: die %.2f x %.2f um, array %.2f x %.2f um, band %.2f um, strips %.2f um" \
     $die_width $die_height $array_width $array_height [expr {$core_height - $array_height}] $strip]
+
+# Starting utilization outside the macros
+# The clock-gated netlist has 11,380 um2 of cells, scan flops included. With
+# the 100 um band the core is 419.4 x 322.1 um (135,100 um2), the partitions
+# take 4 x 13,164 um2 and the scalar banks 4 x 375 um2, so 80,940 um2 are left
+# and the cells start at 14%. A start of 40 to 45% would need a band of about
+# 28 um and strips of about 31 um, far too little for the band's routing. So
+# the band is set by its routing, and the cell area is only held below the
+# limit here.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set free_area [expr {$core_width * $core_height - $macro_area}]
+set start [expr {100.0 * $cell_area / $free_area}]
+utl::info FLW 912 [format "Cells %.0f um2 on %.0f um2 outside the macros, %.1f%%" $cell_area $free_area $start]
+if {$start > $::env(TCM_FREE_UTILIZATION)} {
+    utl::error FLW 913 [format "Starting utilization %.1f%% outside the macros, limit %s%%" \
+        $start $::env(TCM_FREE_UTILIZATION)]
+}

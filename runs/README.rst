@@ -1,0 +1,21 @@
+Runs
+====
+
+One row per run that decided something, newest last. Slack is setup at SS
+with the grade's derates unless noted, from placement parasitics with ideal
+clocks. Hold is at FF. Overflow is global-route overflow. DRC is the router's
+marker count. Areas are cell areas without macros.
+
+==  ==================================  =========  =========  ========  ========  ==========  ====  ==========  =======
+#   Run                                 Stage      WNS ps     TNS ps    Hold ps   Overflow    DRC   Area um2    Cells
+==  ==================================  =========  =========  ========  ========  ==========  ====  ==========  =======
+1   ``tcm_part`` first synthesis, B 8   synthesis  n/a        n/a       n/a       n/a         n/a   2,677       20,630
+2   ``tcm_top`` first synthesis, B 8    synthesis  n/a        n/a       n/a       n/a         n/a   n/a         89,089
+3   ``tcm_top`` with clock gates        synthesis  n/a        n/a       n/a       n/a         n/a   11,380      66,094
+4   ``tcm_part`` placement              placement  -5.7       -5.7      -6.9      n/a         n/a   2,937       25,216
+5   ``tcm_top`` first placement         global     -391       n/a       n/a       48% tiles   n/a   n/a         114,000
+==  ==================================  =========  =========  ========  ========  ==========  ====  ==========  =======
+
+Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
+placement* (row 4), *Other bank counts*, and *Top placement and global route*
+(rows 5 onwards).
