@@ -60,7 +60,8 @@ Check                       Rule
 ``rq_ready``                high in exactly the cycles that ``r_{k+1} = r_k + 1``
                             (k up to 3) and ``r_{k+4} = r_{k+3} + P_k`` give, low
                             from the third edge after ``rst_n`` falls, high again in
-                            the cycle after the third edge after it rises
+                            the cycle after the third edge after it rises; in test
+                            mode one edge sooner at the latest
 load results                ``ld_*_valid`` in ready cycle ``r_{k+10}`` exactly for
                             the slots of bundle k that load, never in a cycle with
                             ``rq_ready`` low or in the first ten ready cycles after
@@ -108,7 +109,11 @@ Run                      What it shows
                          runs the hand-worked cases of ``tests/cases/conflict_cases.hex``.
 ``+test=gather``         1,500 bundles of random gathers on both slots. Prints
                          ``gather_conflict_rate`` (bundles with P above 1, in percent) and
-                         ``gather_passes_mean``.
+                         ``gather_passes_mean``. Then deep conflicts on one bank: 4 to 7
+                         and 12 to 15 groups led from slot 1, or from slot 1's lane 16
+                         and slot 0, ahead of the other lanes (slot 0's lane 16
+                         included), 32 rows read or read and written, and random
+                         mixes of up to 24 rows, with stores read back.
 ``+test=dma``            Beats under slot traffic on the same banks and rows, a store
                          and a beat to one word in either order, stores with stride 0,
                          R/8 and R and with equal offsets, scalar-region beats under
@@ -126,8 +131,11 @@ Run                      What it shows
                          the words read back. Beats waiting under full slot traffic when
                          the reset comes. A skewed reload, an injected error, a core
                          reset during loads of the image, the image read again and the
-                         registers read. Last, loads of a bad-parity word cut by a core
+                         registers read. Then loads of a bad-parity word cut by a core
                          reset 0 to 3 cycles after their take, which must not count.
+                         Last, core resets that catch a slot 0 store in its first
+                         stages, some behind a long replay, with loads of its words or
+                         an empty bundle in the first ready cycle after them.
 ``+test=reset_rp``       A register-port reset every 2.5 ns through a write and a read
                          of INJECT or CONFIG (40 steps, four in each ``clk_rp`` cycle),
                          and a core reset in each ``clk`` cycle of a write and a read,
@@ -139,6 +147,11 @@ Run                      What it shows
                          port reset alone at their minimum lengths, both together at the
                          minimum, and staggered pairs in either order. Registers are
                          read back after each, and must be clear after a cold reset.
+                         Then a part in test mode (``test_mode`` 1, ``scan_en``
+                         0), entered and left under a cold reset: every register, a
+                         skewed reload with random traffic and beats, an error logged,
+                         a core reset and a register-port reset alone that must keep
+                         the registers, and a cold reset that must clear them.
 =======================  ================================================================
 
 Running
@@ -172,8 +185,12 @@ Plusarg                Effect
 What is not checked
 -------------------
 
-* Scan: ``scan_en``, ``test_mode`` and ``scan_in`` stay at 0 and ``scan_out``
-  is not looked at.
+* Scan: ``scan_en`` and ``scan_in`` stay at 0 and ``scan_out`` is not looked
+  at. ``test_mode`` is 1 only in the last part of ``+test=reset_cold``. The
+  integration notes (*Copperhead-TCM integration notes*, Test) say that the
+  reset pins then act on the internal resets directly but give no cycle count,
+  so we only require ``rq_ready`` to fall and rise sooner than in functional
+  operation, and print the edges seen.
 * Parity is inverted on both halves of a word, so the masking of a dropped
   halfword in an odd load cannot be seen at the ports. Only the unused lane 16
   of an aligned or non-contiguous load is checked for not raising an error.

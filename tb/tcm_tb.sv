@@ -223,6 +223,8 @@ module tcm_tb;
   longint stalled_bundles;
   longint first_cycle_accesses;
   longint core_resets;
+  int test_mode_fall_edges;
+  int test_mode_rise_edges;
 
   // end-of-cycle samples
   bit s_rq_ready;
@@ -230,6 +232,7 @@ module tcm_tb;
   bit s_dma_ready_early;
   bit s_dma_idle;
   bit s_rst_n;
+  bit s_test_mode;
   bit s_ld_v0_valid;
   bit s_ld_v1_valid;
   bit s_ld_sc_valid;
@@ -367,6 +370,20 @@ module tcm_tb;
     next_ready_cycle = cycle + gap;
   endfunction
 
+  function automatic void enter_reset();
+    model.core_reset();
+    take_cycle.delete();
+    take_tag.delete();
+    if (cold_pending) begin
+      model.cold_reset();
+      cold_pending = 0;
+      idle_check = 1;
+    end
+    beats_since_reset = 0;
+    core_resets++;
+    core_state = IN_RESET;
+  endfunction
+
   function automatic void edge_work();
     cycle++;
     if (s_rst_n) begin
@@ -387,17 +404,21 @@ module tcm_tb;
           core_state = IN_RESET;
       end
       IN_RESET: begin
-        if (!s_rst_n || high_edges <= 3) begin
+        if (!s_rst_n || (high_edges <= 3 && !(s_test_mode && s_rq_ready))) begin
           if (s_rq_ready)
             fail("rq_ready high while the core reset acts");
           if (any_load_valid())
             fail("load data while the core reset acts");
           if (!s_rst_n && s_dma_ready)
             fail("dma_ready high while rst_n is low");
+          if (s_test_mode && s_rst_n && high_edges == 3)
+            fail("rq_ready still low in test mode in the cycle after the second edge since rst_n rose");
         end else begin
           if (!s_rq_ready)
             fail("rq_ready low in the cycle after the third edge since rst_n rose");
           core_state = RUNNING;
+          if (s_test_mode)
+            test_mode_rise_edges = high_edges;
           ready_index = 0;
           next_ready_cycle = cycle;
           if (idle_check && !beats_since_reset && !s_dma_idle)
@@ -410,25 +431,25 @@ module tcm_tb;
 
     // ready rule and load data
     if (core_state == RUNNING) begin
-      if (s_rq_ready != (cycle == next_ready_cycle))
-        fail($sformatf("rq_ready is %0d, expected %0d (ready cycle %0d, next expected at cycle %0d)",
-                       s_rq_ready, !s_rq_ready, ready_index, next_ready_cycle));
-      if (s_rq_ready)
-        ready_cycle();
-      else if (any_load_valid())
-        fail("load data while rq_ready is low");
-      if (!s_rst_n && low_edges == 3) begin
-        model.core_reset();
-        take_cycle.delete();
-        take_tag.delete();
-        if (cold_pending) begin
-          model.cold_reset();
-          cold_pending = 0;
-          idle_check = 1;
+      // In test mode the pins reach the internal resets without the
+      // synchronizers, so rq_ready may fall before the third edge. We only
+      // require it to come sooner than in functional operation.
+      if (s_test_mode && !s_rst_n && !s_rq_ready) begin
+        test_mode_fall_edges = low_edges;
+        enter_reset();
+      end else begin
+        if (s_rq_ready != (cycle == next_ready_cycle))
+          fail($sformatf("rq_ready is %0d, expected %0d (ready cycle %0d, next expected at cycle %0d)",
+                         s_rq_ready, !s_rq_ready, ready_index, next_ready_cycle));
+        if (s_rq_ready)
+          ready_cycle();
+        else if (any_load_valid())
+          fail("load data while rq_ready is low");
+        if (!s_rst_n && low_edges == 3) begin
+          if (s_test_mode)
+            fail("rq_ready still high in test mode in the cycle after the second edge since rst_n fell");
+          enter_reset();
         end
-        beats_since_reset = 0;
-        core_resets++;
-        core_state = IN_RESET;
       end
     end
 
@@ -459,6 +480,7 @@ module tcm_tb;
     s_dma_ready = dma_ready;
     s_dma_idle = dma_idle;
     s_rst_n = rst_n;
+    s_test_mode = test_mode;
     s_ld_v0_valid = ld_v0_valid;
     s_ld_v1_valid = ld_v1_valid;
     s_ld_sc_valid = ld_sc_valid;
@@ -982,6 +1004,41 @@ module tcm_tb;
     return a;
   endfunction
 
+  // 16 indexed lanes in one bank of the current hash, lane i on rows[i]
+  function automatic tcm_access rows_access(int bank, int rows [16], bit store);
+    tcm_access a;
+    int base;
+    a = load_access(2 + (random32() & 1), 0, 0);
+    a.store = store;
+    a.wdata = random512();
+    base = model.word_at(bank, rows[0] & 255);
+    a.addr = base;
+    for (int i = 0; i < 16; i++)
+      a.offset[i] = (model.word_at(bank, rows[i] & 255) - base) & WORD_MASK;
+    return a;
+  endfunction
+
+  // Odd contiguous load whose lane 16 is the word at bank and row. Rows from
+  // 1 up keep the 17 words from wrapping past word 0.
+  function automatic tcm_access lane16_load(int bank, int row);
+    return contiguous_load(model.word_at(bank, row & 255) - 16, 1);
+  endfunction
+
+  // Distinct rows from 1 to 255, in random order
+  function automatic void distinct_rows(output int rows [34]);
+    bit used [256];
+    for (int i = 0; i < 256; i++)
+      used[i] = 0;
+    for (int i = 0; i < 34; i++) begin
+      int row;
+      do
+        row = 1 + random_below(255);
+      while (used[row]);
+      used[row] = 1;
+      rows[i] = row;
+    end
+  endfunction
+
   // Slot 1 and slot 0 together read every bank of one row: no conflict.
   function automatic tcm_bundle full_row_bundle(int row, bit store);
     tcm_bundle b;
@@ -1321,6 +1378,120 @@ module tcm_tb;
     read_image();
   endtask
 
+  // Bundle with a pass count worked out from the groups on its bank
+  task automatic queue_counted(tcm_bundle b, int passes, string what);
+    if (model.bundle_passes(b) != passes)
+      fail($sformatf("%s: the model gives %0d passes, expected %0d", what, model.bundle_passes(b), passes));
+    queue_bundle(b);
+  endtask
+
+  // Slot 1 reads back what a slot 0 store wrote.
+  task automatic queue_read_back(tcm_bundle store);
+    tcm_bundle b;
+    b = idle_bundle();
+    b.v1 = copy_access(store.v0);
+    b.v1.store = 0;
+    queue_bundle(b);
+  endtask
+
+  // Many groups on one bank. A lane's pass is the count of group leaders on
+  // its bank ahead of its own group, summed over blocks of eight and sixteen
+  // lanes, so we put 4 to 7 and 12 to 15 leaders ahead of every lane that can
+  // have them, in slot 1 lanes 0 to 15 and in lanes 16 to 19.
+  task automatic deep_conflicts();
+    tcm_bundle b;
+    int rows [34];
+    int slot1 [16];
+    int slot0 [16];
+    int pool [34];
+    int bank;
+    int leaders;
+    int size;
+
+    for (int n = 0; n < 8; n++) begin
+      leaders = (n < 4) ? 4 + n : 8 + n;
+
+      // slot 1 leaders, then one group of slot 1 and slot 0 lanes
+      bank = random_below(BANKS);
+      distinct_rows(rows);
+      for (int i = 0; i < 16; i++)
+        slot1[i] = rows[(i < leaders) ? i : leaders];
+      b = idle_bundle();
+      b.v1 = rows_access(bank, slot1, 0);
+      for (int i = 0; i < 16; i++)
+        slot0[i] = rows[leaders];
+      b.v0 = rows_access(bank, slot0, 0);
+      queue_counted(b, leaders + 1, "slot 0 behind slot 1 leaders");
+
+      // slot 0 lanes joining the slot 1 groups
+      for (int i = 0; i < 16; i++)
+        slot0[i] = rows[random_below(leaders + 1)];
+      b = idle_bundle();
+      b.v1 = rows_access(bank, slot1, 0);
+      b.v0 = rows_access(bank, slot0, 0);
+      queue_counted(b, leaders + 1, "slot 0 joining slot 1 groups");
+
+      // slot 0 lane 16 behind the slot 1 leaders
+      b = idle_bundle();
+      b.v1 = rows_access(bank, slot1, 0);
+      b.v0 = lane16_load(bank, rows[leaders]);
+      queue_counted(b, leaders + 1, "slot 0 lane 16 behind slot 1 leaders");
+
+      // slot 1 lane 16 and slot 0 leaders, then one slot 0 group
+      bank = random_below(BANKS);
+      distinct_rows(rows);
+      for (int i = 0; i < 16; i++)
+        slot0[i] = rows[(i < leaders - 1) ? i + 1 : leaders];
+      b = idle_bundle();
+      b.v1 = lane16_load(bank, rows[0]);
+      b.v0 = rows_access(bank, slot0, 0);
+      queue_counted(b, leaders + 1, "slot 0 behind lane 16 and slot 0 leaders");
+      b = idle_bundle();
+      b.v1 = lane16_load(bank, rows[0]);
+      b.v0 = rows_access(bank, slot0, 1);
+      queue_counted(b, leaders + 1, "slot 0 store behind lane 16 and slot 0 leaders");
+      queue_read_back(b);
+    end
+
+    // 32 rows of one bank, read, and read and written
+    bank = random_below(BANKS);
+    distinct_rows(rows);
+    for (int i = 0; i < 16; i++) begin
+      slot1[i] = rows[i];
+      slot0[i] = rows[16 + i];
+    end
+    b = idle_bundle();
+    b.v1 = rows_access(bank, slot1, 0);
+    b.v0 = rows_access(bank, slot0, 0);
+    queue_counted(b, 32, "32 rows of one bank");
+    b = idle_bundle();
+    b.v1 = rows_access(bank, slot1, 0);
+    b.v0 = rows_access(bank, slot1, 1);
+    queue_counted(b, 32, "16 rows of one bank read and written");
+    queue_read_back(b);
+
+    // random rows from a small set on one bank
+    for (int n = 0; n < (short_run ? 40 : 160); n++) begin
+      bank = random_below(BANKS);
+      distinct_rows(pool);
+      size = 2 + random_below(23);
+      for (int i = 0; i < 16; i++) begin
+        slot1[i] = pool[random_below(size)];
+        slot0[i] = pool[random_below(size)];
+      end
+      b = idle_bundle();
+      b.v1 = chance(20) ? lane16_load(bank, pool[random_below(size)]) : rows_access(bank, slot1, 0);
+      if (chance(20))
+        b.v0 = lane16_load(bank, pool[random_below(size)]);
+      else
+        b.v0 = rows_access(bank, slot0, chance(30));
+      queue_bundle(b);
+      if (b.v0.store)
+        queue_read_back(b);
+    end
+    drain();
+  endtask
+
   task automatic test_gather();
     tcm_bundle b;
     int count;
@@ -1340,6 +1511,7 @@ module tcm_tb;
     drain();
     $display("FIGURE gather_conflict_rate %0.1f", 100.0 * real'(gather_conflicts) / real'(gather_bundles));
     $display("FIGURE gather_passes_mean %0.2f", real'(gather_passes) / real'(gather_bundles));
+    deep_conflicts();
   endtask
 
   // Loads every word of a span of whole rows through slot 1.
@@ -1875,6 +2047,47 @@ module tcm_tb;
     drain();
   endtask
 
+  // A core reset while a slot 0 store is in the first stages, sometimes held
+  // there behind a long replay, with an empty bundle or loads of the same
+  // words in the first ready cycles after it
+  task automatic store_reset_trials();
+    tcm_bundle store;
+    tcm_bundle b;
+    int word;
+    for (int trial = 0; trial < 16; trial++) begin
+      word = random_below(WORDS);
+      store = idle_bundle();
+      store.v0 = store_access(1, word, 1);
+      store.v0.wdata = random512();
+      fork
+        core_reset(8);
+        begin
+          repeat (trial % 4)
+            @(posedge clk);
+          if (trial % 8 >= 4) begin
+            b = idle_bundle();
+            b.v1 = one_bank_access(random_below(BANKS), random_below(256), 0);
+            queue_bundle(b);
+          end
+          queue_bundle(store);
+          if (trial % 2)
+            queue_bundle(idle_bundle());
+          b = idle_bundle();
+          b.v0 = load_access(1, word, 1);
+          b.v1 = load_access(1, word, 1);
+          queue_bundle(b);
+          queue_bundle(idle_bundle());
+          b = idle_bundle();
+          b.v0 = contiguous_load(word, trial % 2);
+          queue_bundle(b);
+        end
+      join
+      drain();
+      read_words(word, 16);
+      drain();
+    end
+  endtask
+
   task automatic test_reset_core();
     hot_span = 3 * BANKS;
     replace_percent = 10;
@@ -1886,6 +2099,7 @@ module tcm_tb;
     skewed_reload_trial();
     read_image();
     killed_error_trials();
+    store_reset_trials();
   endtask
 
   // Background loads while the register port is exercised. INJECT is used as
@@ -1997,6 +2211,110 @@ module tcm_tb;
     register_write(CONTROL, random_below(2));
   endtask
 
+  // Test mode is switched under a cold reset, with both pins held low long
+  // enough for the synchronizers to show the reset in either mode.
+  task automatic set_test_mode(bit value);
+    cold_pending = 1;
+    @(posedge clk);
+    #(clk_phase());
+    set_rst_rp_n(0);
+    set_rst_n(0);
+    #25.0;
+    test_mode = value;
+    #40.2;
+    set_rst_rp_n(1);
+    set_rst_n(1);
+    wait_running();
+  endtask
+
+  task automatic expect_register(int addr, bit [31:0] value, string when);
+    bit [31:0] data;
+    register_read(addr, data);
+    if (data != value)
+      fail($sformatf("register %0d is %08h %s, expected %08h", addr, data, when, value));
+  endtask
+
+  // With test_mode high and scan_en low the block works as in functional
+  // operation, and each reset pin acts on its own reset only.
+  task automatic test_mode_trials();
+    tcm_bundle b;
+    int word;
+    set_test_mode(1);
+    for (int a = 0; a < 16; a++)
+      register_check(a);
+
+    // traffic in skewed mode
+    set_hash(1);
+    preload();
+    random_phase(short_run ? 200 : 600);
+
+    // an error logged and scalar injection armed
+    word = random_below(WORDS / 16) * 16;
+    arm_inject(1);
+    b = idle_bundle();
+    b.v0 = store_access(0, word << 1, 0);
+    b.v0.wdata = random512();
+    queue_bundle(b);
+    read_words(word, 16);
+    drain();
+    register_write(INJECT, 2);
+    check_error_log();
+
+    // core reset alone keeps the registers, with loads only so that the
+    // armed scalar inversion stays armed
+    fork
+      random_traffic(80, 0);
+      random_beats(8, 10);
+      begin
+        repeat (30 + random_below(60))
+          @(posedge clk);
+        core_reset(8);
+      end
+    join
+    drain();
+    wait_dma_done();
+    for (int a = 0; a < 5; a++)
+      register_check(a);
+    expect_register(CONTROL, 1, "after a core reset in test mode");
+    expect_register(INJECT, 2, "after a core reset in test mode");
+
+    // register-port reset alone
+    fork
+      random_traffic(40, 1);
+      begin
+        repeat (20 + random_below(40))
+          @(posedge clk);
+        rp_reset(4);
+      end
+    join
+    drain();
+    for (int a = 0; a < 5; a++)
+      register_check(a);
+    expect_register(CONTROL, 1, "after a register-port reset in test mode");
+
+    // both together clear them
+    fork
+      random_traffic(60, 1);
+      random_beats(8, 4);
+      begin
+        repeat (30 + random_below(60))
+          @(posedge clk);
+        cold_reset();
+      end
+    join
+    drain();
+    wait_dma_done();
+    for (int a = 0; a < 5; a++)
+      register_check(a);
+    expect_register(CONTROL, 0, "after a cold reset in test mode");
+    read_image();
+
+    set_test_mode(0);
+    register_check(CONTROL);
+    $display("test mode: rq_ready fell %0d and rose %0d edges after rst_n", test_mode_fall_edges - 1,
+             test_mode_rise_edges - 1);
+  endtask
+
   task automatic test_reset_cold();
     int kind;
     preload();
@@ -2035,6 +2353,7 @@ module tcm_tb;
       register_write(INJECT, 0);
     end
     read_image();
+    test_mode_trials();
   endtask
 
   // Main
@@ -2078,6 +2397,8 @@ module tcm_tb;
     stalled_bundles = 0;
     first_cycle_accesses = 0;
     core_resets = 0;
+    test_mode_fall_edges = 0;
+    test_mode_rise_edges = 0;
     workload_first_cycle = 0;
     workload_last_cycle = 0;
     workload_accesses = 0;
