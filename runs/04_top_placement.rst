@@ -70,12 +70,49 @@ only selects the reset bypass. Neither fix has been through placement yet.
 The picture is the floorplan with the four partitions and the scalar banks at
 the ends of the band. The placed cells are too small to show at this scale.
 
+Legal placement
+---------------
+
+Detailed placement of the same resized database with a 250 um displacement
+limit legalized every cell (ORFS ``do-3_5_place_dp``, 38 minutes, 111,401
+cells). The buffers that sat over the partitions moved to the nearest rows, so
+the partitions are now ringed by walls of buffers and the horizontal channel is
+full, and timing fell (``make tcm_top-timing`` on ``3_place.odb``)::
+
+    worst slack max -747.9
+    worst slack min -0.4
+    tns max -1539819.5
+    Startpoint: scan_en (input port clocked by clk)
+
+==============================  ==========  ==========  ==================================================
+Group                           resized     legal       Worst path, legal placement
+==============================  ==========  ==========  ==================================================
+RQ                              +266.6      +258.7
+AG                              -6.5        -12.4
+MX                              -9.8        -6.1
+RC                              +29.6       +30.7
+GR                              -306.9      -304.5      hash-mode flop through the DMA hash (fixed since)
+MG                              +34.4       -169.8      ``u_part_nw`` to ``u_merge.lane_data[584]``
+LD                              -346.3      -424.0      ``test_mode`` (fixed since)
+into the partitions             +91.8       -124.3      ``scan_in[24]`` to ``u_part_se``
+out of the partitions           -48.3       -246.6      ``u_part_sw`` to ``scan_out[23]``
+==============================  ==========  ==========  ==================================================
+
+The worst path of all starts at ``scan_en``, which the flow's SDC leaves free
+and times at the functional period. The scheduler stages hold within 13 ps.
+The merge path from the partitions lost 200 ps to the displaced buffers.
+
+.. image:: pictures/tcm_top_place.png
+   :width: 600
+
 What failed or was not run
 --------------------------
 
-The top has no legal placement and no global route, so the congestion across
-the centre line, the channels and the band is not measured, and the outline
-is not frozen. The fix that the placement points to is in the RTL and the
+The legal placement is not one to build on: its timing is 750 ps short and
+its buffers wall in the partitions. The global route of this placement is
+reported below if it finished in this session; otherwise the congestion across
+the centre line, the channels and the band is not measured. The outline is not
+frozen. The fix that the placement points to is in the RTL and the
 floorplan together: register each column's merge in its own instance, fence
 it into its side strip as the plan intends, give the vertical channel rows,
 and repair after legalization instead of during timing-driven placement.

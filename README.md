@@ -14,24 +14,30 @@ its own clock.
 ![Top after global placement](runs/pictures/tcm_top_place.png)
 
 **Status: not signed off.** Both levels are synthesized at full size and
-placed; clock trees, routing and GDS have not been run yet, so no full
-`signoff run` exists. The table below says which run gave each figure.
+placed. The top's placement is legal only with a 250 um displacement limit and
+is far from clean (see `runs/04_top_placement.rst`). Clock trees, routing and
+GDS have not been run, so no full `signoff run` exists. The table below says
+which run gave each figure; all figures come from commit history up to the
+README's own commit.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Vector accesses per thousand cycles | at least 2,000 | 2,000 | testbench `+test=workload` |
+| Vector accesses per thousand cycles | at least 2,000 | 2,000 | testbench `+test=workload` (signoff bench) |
 | Load latency, conflict-free | at most 10 cycles | 10 | testbench `+test=workload` |
-| Clock | 943.4 ps | placed, see below | `runs/` |
-| Setup at SS with derates, partition placed | within 47 ps of the period | −5.7 ps | `runs/02_partition_placement.rst` |
-| Setup at SS with derates, top placed | within 47 ps of the period | see `runs/04_top_placement.rst` | `runs/04_top_placement.rst` |
-| Top cells at synthesis (planned size 34,000, 1.5 times allowed) | 51,000 logic cells | about 60,000 (66,294 with buffers) | `runs/01_first_synthesis.rst` |
-| Partition cells at synthesis (planned 48,000) | 72,000 logic cells | 17,106 (20,630 with buffers) | `runs/01_first_synthesis.rst` |
-| SLVT share per level | at most 35% | partition 28.3%, top 12.0% at synthesis | `runs/01_first_synthesis.rst` |
+| Bench runs on the RTL | all pass | 9 of 9 at B = 8, 8 of 8 short runs at B = 6 and 10 | signoff bench, `make banks-check` |
+| Mutants | 26 of 30, 14 of 20 control | passed at both levels; survivors listed in `runs/05_mutants.rst` | signoff mutants |
+| Setup at SS with derates, partition placed | no worse than -47 ps | -5.7 ps (a scan output), +26.6 ps functional | `runs/02_partition_placement.rst` |
+| Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG -6.5, MX -9.8, RC +29.6, MG +34.4 ps after resize | `runs/04_top_placement.rst` |
+| Setup at SS with derates, top whole | no worse than -47 ps | -356.8 ps after resize (test_mode and hash-mode paths, since fixed, not re-placed) | `runs/04_top_placement.rst` |
+| Top cells at synthesis | 51,000 logic cells (1.5 x 34,000) | 61,157, open | signoff size, `runs/01_first_synthesis.rst` |
+| Partition cells at synthesis | 72,000 logic cells (1.5 x 48,000) | 17,098 | signoff size |
+| SLVT share per level | at most 35% | partition 28.3%, top 12.0% at first synthesis | `runs/01_first_synthesis.rst` |
 | Insertion delay, skew | 595 ps, 100 ps | not built yet | |
 | Static IR drop (partition 0.5%, top 2.0%) | 2.5% per rail | not run yet | |
 | Clock nets above leaf level | M5/M6 partition, M6/M7 top | not built yet | |
+| Top global route across the centre line | no overflow | see `runs/04_top_placement.rst` | |
 
 ## Running it
 
