@@ -16,55 +16,55 @@ All ports except the register port are synchronous to the rising edge of
 ``clk``. The register port is synchronous to ``clk_rp``, which is unrelated to
 ``clk``.
 
-=====================  ===  ===================  ==============================================
-Port                   Dir  Width                Meaning
-=====================  ===  ===================  ==============================================
-``clk``                in   1                    core clock, 943.4 ps
-``rst_n``              in   1                    core reset, active low
-``clk_rp``             in   1                    register-port clock, 10 ns
-``rst_rp_n``           in   1                    register-port reset, active low
-``rq_ready``           out  1                    the bundle on ``rq_*`` is taken in this cycle
-``rq_v0_valid``        in   1                    slot 0 presents an access
-``rq_v0_store``        in   1                    slot 0 access is a store
-``rq_v0_mode``         in   2                    0 contiguous, 1 strided, 2 and 3 indexed
-``rq_v0_addr``         in   ``WORD_BITS`` + 1    halfword address (contiguous) or word base
-``rq_v0_stride``       in   ``WORD_BITS``        signed word stride
-``rq_v0_offset``       in   16 x ``WORD_BITS``   lane ``i`` word offset at ``[i*WORD_BITS +: WORD_BITS]``
-``rq_v0_wdata``        in   512                  store data, lane ``i`` at ``[32 i +: 32]``
-``rq_v1_valid``        in   1                    slot 1 presents a load
-``rq_v1_mode``         in   2                    as slot 0
-``rq_v1_addr``         in   ``WORD_BITS`` + 1    as slot 0
-``rq_v1_stride``       in   ``WORD_BITS``        as slot 0
-``rq_v1_offset``       in   16 x ``WORD_BITS``   as slot 0
-``rq_sc_valid``        in   1                    scalar slot presents an access
-``rq_sc_store``        in   1                    scalar access is a store
-``rq_sc_addr``         in   10                   scalar word address
-``rq_sc_wdata``        in   32                   scalar store data
-``ld_v0_valid``        out  1                    slot 0 load data in this cycle
-``ld_v0_data``         out  512                  32 halfwords, halfword ``k`` at ``[16 k +: 16]``
-``ld_v0_error``        out  1                    a returned halfword failed its parity check
-``ld_v1_valid``        out  1                    as slot 0
-``ld_v1_data``         out  512                  as slot 0
-``ld_v1_error``        out  1                    as slot 0
-``ld_sc_valid``        out  1                    scalar load data in this cycle
-``ld_sc_data``         out  32                   scalar word
-``ld_sc_error``        out  1                    either halfword failed its parity check
-``dma_valid``          in   1                    a write beat is offered
-``dma_ready``          out  1                    the beat is taken when both are high
-``dma_addr``           in   ``WORD_BITS`` - 1    beat address
-``dma_data``           in   128                  word ``k`` of the beat at ``[32 k +: 32]``
-``dma_idle``           out  1                    every accepted beat is in the banks
-``rp_req``             in   1                    register request, four-phase
-``rp_write``           in   1                    write when set
-``rp_addr``            in   4                    register address
-``rp_wdata``           in   32                   write data
-``rp_ack``             out  1                    register acknowledge
-``rp_rdata``           out  32                  read data, valid while ``rp_ack`` is high
-``scan_en``            in   1                    scan shift enable
-``test_mode``          in   1                    test mode
-``scan_in``            in   88                   scan chain inputs
-``scan_out``           out  88                   scan chain outputs
-=====================  ===  ===================  ==============================================
+================  ===  ==================  ========================================================
+Port              Dir  Width               Meaning
+================  ===  ==================  ========================================================
+``clk``           in   1                   core clock, 943.4 ps
+``rst_n``         in   1                   core reset, active low
+``clk_rp``        in   1                   register-port clock, 10 ns
+``rst_rp_n``      in   1                   register-port reset, active low
+``rq_ready``      out  1                   the bundle on ``rq_*`` is taken in this cycle
+``rq_v0_valid``   in   1                   slot 0 presents an access
+``rq_v0_store``   in   1                   slot 0 access is a store
+``rq_v0_mode``    in   2                   0 contiguous, 1 strided, 2 and 3 indexed
+``rq_v0_addr``    in   ``WORD_BITS`` + 1   halfword address (contiguous) or word base
+``rq_v0_stride``  in   ``WORD_BITS``       signed word stride
+``rq_v0_offset``  in   16 x ``WORD_BITS``  lane ``i`` word offset at ``[i*WORD_BITS +: WORD_BITS]``
+``rq_v0_wdata``   in   512                 store data, lane ``i`` at ``[32 i +: 32]``
+``rq_v1_valid``   in   1                   slot 1 presents a load
+``rq_v1_mode``    in   2                   as slot 0
+``rq_v1_addr``    in   ``WORD_BITS`` + 1   as slot 0
+``rq_v1_stride``  in   ``WORD_BITS``       as slot 0
+``rq_v1_offset``  in   16 x ``WORD_BITS``  as slot 0
+``rq_sc_valid``   in   1                   scalar slot presents an access
+``rq_sc_store``   in   1                   scalar access is a store
+``rq_sc_addr``    in   10                  scalar word address
+``rq_sc_wdata``   in   32                  scalar store data
+``ld_v0_valid``   out  1                   slot 0 load data in this cycle
+``ld_v0_data``    out  512                 32 halfwords, halfword ``k`` at ``[16 k +: 16]``
+``ld_v0_error``   out  1                   a returned halfword failed its parity check
+``ld_v1_valid``   out  1                   as slot 0
+``ld_v1_data``    out  512                 as slot 0
+``ld_v1_error``   out  1                   as slot 0
+``ld_sc_valid``   out  1                   scalar load data in this cycle
+``ld_sc_data``    out  32                  scalar word
+``ld_sc_error``   out  1                   either halfword failed its parity check
+``dma_valid``     in   1                   a write beat is offered
+``dma_ready``     out  1                   the beat is taken when both are high
+``dma_addr``      in   ``WORD_BITS`` - 1   beat address
+``dma_data``      in   128                 word ``k`` of the beat at ``[32 k +: 32]``
+``dma_idle``      out  1                   every accepted beat is in the banks
+``rp_req``        in   1                   register request, four-phase
+``rp_write``      in   1                   write when set
+``rp_addr``       in   4                   register address
+``rp_wdata``      in   32                  write data
+``rp_ack``        out  1                   register acknowledge
+``rp_rdata``      out  32                  read data, valid while ``rp_ack`` is high
+``scan_en``       in   1                   scan shift enable
+``test_mode``     in   1                   test mode
+``scan_in``       in   88                  scan chain inputs
+``scan_out``      out  88                  scan chain outputs
+================  ===  ==================  ========================================================
 
 In functional operation ``scan_en``, ``test_mode`` and ``scan_in`` are held at
 0. ``scan_out`` has no function then.
@@ -149,9 +149,9 @@ Ordering rules
 Every bundle sees the stores of all bundles taken before it. Within a bundle
 the loads see memory as it was before that bundle's store.
 
-==========================================  ====================================================
+==========================================  ===================================================
 Requests that meet on one word or resource  Outcome
-==========================================  ====================================================
+==========================================  ===================================================
 two load lanes of one bundle                both return the same data (one read)
 two store lanes of one access               the higher lane's data is written
 slot 1 load and slot 0 store, one bundle    the load returns the value before the store
@@ -165,7 +165,7 @@ scalar store then scalar load               the load returns the stored value
 scalar slot and DMA, scalar region          as DMA and a vector slot
 hash mode write and traffic                 see the register section
 register transfer and a reset               see the reset section
-==========================================  ====================================================
+==========================================  ===================================================
 
 Bank conflicts never change data, only the number of passes.
 
@@ -183,13 +183,13 @@ A beat is taken at a rising edge where ``dma_valid`` and ``dma_ready`` are
 both high. ``dma_ready`` depends on nothing the DMA engine does in the same
 cycle.
 
-=============================  ====================================================
-``dma_addr``                   Words written
-=============================  ====================================================
-top bit 0 (vector region)      vector words ``4 a + k`` for ``k`` 0 to 3, where ``a``
-                               is the lower ``WORD_BITS - 2`` bits
-top bit 1 (scalar region)      scalar words ``4 a + k``, where ``a`` is bits 7 to 0
-=============================  ====================================================
+=========================  ======================================================
+``dma_addr``               Words written
+=========================  ======================================================
+top bit 0 (vector region)  vector words ``4 a + k`` for ``k`` 0 to 3, where ``a``
+                           is the lower ``WORD_BITS - 2`` bits
+top bit 1 (scalar region)  scalar words ``4 a + k``, where ``a`` is bits 7 to 0
+=========================  ======================================================
 
 Beats are written in the order they were taken, each word in a cycle in which
 no slot uses its bank, so DMA waits while the slots keep every bank busy.
@@ -208,18 +208,18 @@ stable from raising ``rp_req`` until it sees ``rp_ack``, and starts the next
 transfer only after ``rp_ack`` is low. A transfer takes about ten core cycles
 and four ``clk_rp`` cycles each way.
 
-=======  ===============  =====  ============================================================
-Address  Register         Access Fields
-=======  ===============  =====  ============================================================
-0x0      CONTROL          rw     [0] hash mode, 0 linear, 1 skewed
-0x1      INJECT           rw     [0] invert the parity of the next vector store bundle,
-                                 [1] of the next scalar store; each clears when used
-0x2      ERROR_COUNT      r      [15:0] load results delivered with a parity error,
-                                 saturating; any write clears it and ERROR_FIRST
-0x3      ERROR_FIRST      r      [31] valid, [30] scalar, [13:8] bank, [7:0] row
-0x4      CONFIG           r      [3:0] ``BANKS_PER_PART``
-others                    r      read 0, writes ignored
-=======  ===============  =====  ============================================================
+=======  ===========  =============  ======================================================
+Address  Register     Access Fields
+=======  ===========  =============  ======================================================
+0x0      CONTROL      rw             [0] hash mode, 0 linear, 1 skewed
+0x1      INJECT       rw             [0] invert the parity of the next vector store bundle,
+                                     [1] of the next scalar store; each clears when used
+0x2      ERROR_COUNT  r              [15:0] load results delivered with a parity error,
+                                     saturating; any write clears it and ERROR_FIRST
+0x3      ERROR_FIRST  r              [31] valid, [30] scalar, [13:8] bank, [7:0] row
+0x4      CONFIG       r              [3:0] ``BANKS_PER_PART``
+others                r              read 0, writes ignored
+=======  ===========  =============  ======================================================
 
 Unused bits read 0. All registers are 0 after a cold reset, except CONFIG.
 
@@ -262,16 +262,16 @@ Resets
 Both reset pins are asynchronous. The block synchronizes each of them in
 assertion and release, so a reset acts a few cycles after the pin changes.
 
-=================  ================  ===================================================
-Reset              Minimum length    Effect
-=================  ================  ===================================================
-``rst_n`` alone    8 ``clk`` cycles  core reset: loads in flight return no data, the
-                                     pipeline empties, registers and DMA queue are kept
-``rst_rp_n`` alone 5 ``clk_rp``      register-port reset: the port returns to idle
-                   cycles
-both low together  5 ``clk_rp``      cold reset: everything above, and the registers
-                   cycles            and the DMA queue are cleared
-=================  ================  ===================================================
+===============================  ================  ==================================================
+Reset                            Minimum length    Effect
+===============================  ================  ==================================================
+``rst_n`` alone                  8 ``clk`` cycles  core reset: loads in flight return no data, the
+                                                   pipeline empties, registers and DMA queue are kept
+``rst_rp_n`` alone 5 ``clk_rp``                    register-port reset: the port returns to idle
+                                 cycles
+both low together                5 ``clk_rp``      cold reset: everything above, and the registers
+                                 cycles            and the DMA queue are cleared
+===============================  ================  ==================================================
 
 The clocks run during every reset. Bank contents are kept by every reset.
 
@@ -318,24 +318,24 @@ Partition ports
 The partition ``tcm_part`` is placed four times and connected only to the top.
 Its ports are listed for the integrator's reference.
 
-=====================  ===  =========================  ================================================
-Port                   Dir  Width                      Meaning
-=====================  ===  =========================  ================================================
-``clk``                in   1                          core clock
-``rst_n``              in   1                          synchronous reset from a top register
-``pi_grant``           in   38                         lane served here in this pass
-``pi_bank``            in   38 x ``LOCAL_BITS``        local bank of each lane
-``pi_row``             in   38 x 8                     row of each lane
-``pi_store``           in   1                          slot 0 lanes write in this pass
-``pi_wdata``           in   16 x 32                    slot 0 store data
-``pi_dma_wdata``       in   4 x 32                     DMA beat data
-``pi_parity_invert``   in   1                          invert parity of slot 0 writes
-``po_data``            out  34 x 32                    read lane data, zero when not served here
-``po_error``           out  34 x 2                     parity error per halfword
-``scan_en``            in   1                          scan shift enable
-``test_mode``          in   1                          test mode
-``scan_in``            in   8                          scan chain inputs
-``scan_out``           out  8                          scan chain outputs
-=====================  ===  =========================  ================================================
+====================  ===  ===================  =========================================
+Port                  Dir  Width                Meaning
+====================  ===  ===================  =========================================
+``clk``               in   1                    core clock
+``rst_n``             in   1                    synchronous reset from a top register
+``pi_grant``          in   38                   lane served here in this pass
+``pi_bank``           in   38 x ``LOCAL_BITS``  local bank of each lane
+``pi_row``            in   38 x 8               row of each lane
+``pi_store``          in   1                    slot 0 lanes write in this pass
+``pi_wdata``          in   16 x 32              slot 0 store data
+``pi_dma_wdata``      in   4 x 32               DMA beat data
+``pi_parity_invert``  in   1                    invert parity of slot 0 writes
+``po_data``           out  34 x 32              read lane data, zero when not served here
+``po_error``          out  34 x 2               parity error per halfword
+``scan_en``           in   1                    scan shift enable
+``test_mode``         in   1                    test mode
+``scan_in``           in   8                    scan chain inputs
+``scan_out``          out  8                    scan chain outputs
+====================  ===  ===================  =========================================
 
 Lanes 0 to 16 are slot 1, 17 to 33 slot 0, and 34 to 37 the four DMA words.

@@ -23,14 +23,14 @@ RTL accepts every value from 6 to 10. The value is set once, by the define
 ``TCM_BANKS_PER_PART`` in ``rtl/tcm_defaults.vh``, because the partition is a
 hardened block and is instantiated without a parameter override.
 
-=================  ==========================  ======  =======  =======
-Name               Meaning                     B = 6   B = 8    B = 10
-=================  ==========================  ======  =======  =======
-N                  vector banks, 4 B           24      32       40
-R                  vector words, 256 N         6,144   8,192    10,240
-``WORD_BITS``      word address, clog2 R       13      13       14
-``LOCAL_BITS``     bank within a partition     3       3        4
-=================  ==========================  ======  =======  =======
+==============  =======================  =====  =====  ======
+Name            Meaning                  B = 6  B = 8  B = 10
+==============  =======================  =====  =====  ======
+N               vector banks, 4 B        24     32     40
+R               vector words, 256 N      6,144  8,192  10,240
+``WORD_BITS``   word address, clog2 R    13     13     14
+``LOCAL_BITS``  bank within a partition  3      3      4
+==============  =======================  =====  =====  ======
 
 Word ``w`` of the vector region maps to a bank and a row by the hash mode.
 Linear mode uses bank ``w mod N`` and row ``(w div N) mod 256``. Skewed mode
@@ -64,9 +64,9 @@ cycle with ``rq_ready`` high takes one token, so cycles in which the core
 presents nothing travel as empty tokens. Load data leaves from the tenth
 register, in the tenth cycle with ``rq_ready`` high after the take.
 
-=====  =====  =========  ==============================================================
+=====  =====  =========  ===================================================================
 Cycle  Stage  Level      Work, and the register at the end of the cycle
-=====  =====  =========  ==============================================================
+=====  =====  =========  ===================================================================
 1      RQ     top        request registers (``rq_*`` captured)
 2      AG     top        lane word addresses, hash to partition, local bank and row
 3      MX     top        lane-pair matches, group leaders, duplicate stores
@@ -77,7 +77,7 @@ Cycle  Stage  Level      Work, and the register at the end of the cycle
 8      PO     partition  parity check, per-lane bank select, ``po_*`` registers
 9      MG     top        four-way merge, pass accumulation, error lane
 10     LD     top        halfword rotate, output queue, ``ld_*`` registers
-=====  =====  =========  ==============================================================
+=====  =====  =========  ===================================================================
 
 The RQ, AG, MX and RC registers form the front end. They load only in cycles
 with ``rq_ready`` high. A token with more than one pass stays in the RC
@@ -200,16 +200,16 @@ together. A partition in reset does not clock its banks.
 In test mode each reset synchronizer is bypassed, so that the reset pins
 control the internal resets during scan capture.
 
-=================================  ==============  ================
-State                              core reset      cold reset
-=================================  ==============  ================
-pipeline tokens, output queue      cleared         cleared
-hash mode, parity injection        kept            cleared
-error log                          kept            cleared
-DMA queue and its written marks    kept            cleared
-core side of the register port     kept, see below cleared
-bank contents                      kept            kept
-=================================  ==============  ================
+===============================  =======================  ==========
+State                            core reset               cold reset
+===============================  =======================  ==========
+pipeline tokens, output queue    cleared                  cleared
+hash mode, parity injection      kept                     cleared
+error log                        kept                     cleared
+DMA queue and its written marks  kept                     cleared
+core side of the register port   kept, see below cleared
+bank contents                    kept                     kept
+===============================  =======================  ==========
 
 Floorplan
 ---------
@@ -222,12 +222,12 @@ pins are on the macro's left edge, M4) facing each other, so that each pair
 shares one channel of wiring. Requests enter on the north edge and the lane
 set leaves on the west edge.
 
-==================  =====  ===========  ===========================================
-Edge                Pins   Layers       Tracks
-==================  =====  ===========  ===========================================
-north, ``pi_*``     1,110  M5           one pin on every second track of 123 um
-west, ``po_*``      1,164  M4, M6       both layers across 103 um
-==================  =====  ===========  ===========================================
+===============  =====  ======  =======================================
+Edge             Pins   Layers  Tracks
+===============  =====  ======  =======================================
+north, ``pi_*``  1,110  M5      one pin on every second track of 123 um
+west, ``po_*``   1,164  M4, M6  both layers across 103 um
+===============  =====  ======  =======================================
 
 North pins use M5 only. A copy mirrored about Y cannot keep M3 and M5 pins on
 their tracks at once, because the two layers' tracks start at offsets that do
@@ -280,28 +280,28 @@ shift mode clocks every flop.
 Modules
 -------
 
-==========================  =================================================
-Module                      Contents
-==========================  =================================================
-``tcm_top``                 integration, reset registers, partition instances
-``tcm_scheduler``           RQ, AG, MX, RC and GR
-``tcm_request``             RQ registers
-``tcm_address``             AG: lane addresses and hash
-``tcm_lane_address``        one slot's 17 lane word addresses
-``tcm_hash``                word address to partition, local bank and row
-``tcm_match``               MX
-``tcm_pass``                RC
-``tcm_grant``               GR, ``rq_ready``, pass counter
-``tcm_dma``                 DMA input, queue, commit pipeline, ``dma_idle``
-``tcm_scalar``              scalar banks, parity, scalar DMA words
-``tcm_merge``               MG, with the pass delay from GR
-``tcm_load``                LD, with the output queue
-``tcm_regfile``             registers and error log
-``tcm_register_port``       both sides of the register-port handshake
-``tcm_part``                a partition: PI, BK, PO
-``tcm_crossbar``            BK: each bank's row, write data and parity
-``tcm_lane_select``         PO: parity check and per-lane bank select
-``tcm_bank``                wrapper of ``fakeram7_256x34``
-``tcm_sync``                two-flop synchronizer wrapper
-``tcm_reset_sync``          reset synchronizer wrapper with test bypass
-==========================  =================================================
+=====================  =================================================
+Module                 Contents
+=====================  =================================================
+``tcm_top``            integration, reset registers, partition instances
+``tcm_scheduler``      RQ, AG, MX, RC and GR
+``tcm_request``        RQ registers
+``tcm_address``        AG: lane addresses and hash
+``tcm_lane_address``   one slot's 17 lane word addresses
+``tcm_hash``           word address to partition, local bank and row
+``tcm_match``          MX
+``tcm_pass``           RC
+``tcm_grant``          GR, ``rq_ready``, pass counter
+``tcm_dma``            DMA input, queue, commit pipeline, ``dma_idle``
+``tcm_scalar``         scalar banks, parity, scalar DMA words
+``tcm_merge``          MG, with the pass delay from GR
+``tcm_load``           LD, with the output queue
+``tcm_regfile``        registers and error log
+``tcm_register_port``  both sides of the register-port handshake
+``tcm_part``           a partition: PI, BK, PO
+``tcm_crossbar``       BK: each bank's row, write data and parity
+``tcm_lane_select``    PO: parity check and per-lane bank select
+``tcm_bank``           wrapper of ``fakeram7_256x34``
+``tcm_sync``           two-flop synchronizer wrapper
+``tcm_reset_sync``     reset synchronizer wrapper with test bypass
+=====================  =================================================

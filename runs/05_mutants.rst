@@ -8,26 +8,26 @@ top's run took 427 s at ``-j 6`` and the partition's 136 s.
 Survivors
 ---------
 
-=====  ==========  ===============================================  ==================================================
-Level  Number      Mutant                                           Why no run catches it
-=====  ==========  ===============================================  ==================================================
-top    10          ``tcm_pass.v:75``, bit 2 of one popcount partial  A directed gather run now drives 4 to 15 group
-                   sum stuck at 0                                   leaders ahead of the high lanes and catches the
-                                                                    mutant on every lane and block tried by hand, but
-                                                                    the instance that signoff draws still survives.
-                                                                    Not yet found which lane it is.
-top    20          ``tcm_address.v:131``, AG's ``v0_store`` not     A stale store bit always sits next to no valid
-                   reset                                            lanes, since the stage only loads in ready cycles
-                                                                    and a reset clears the valid bits. No port shows
-                                                                    it, so this reset is redundant.
-part   4, 27       ``tcm_lane_select.v:45``, lane 33's high bits    Lane 33 (slot 0 lane 16) is used only for the low
-                                                                    half of an unaligned load, so its high halfword
-                                                                    never reaches a port. The partition returns, and
-                                                                    the top registers, 16 bits per slot that are never
-                                                                    used; trimming them is left open.
-part   91          ``tcm_crossbar.v:75``, one bank's enable stuck   The bank then also reads when idle. That costs
-                   at 1                                             power but changes no port.
-=====  ==========  ===============================================  ==================================================
+=====  ======  ================================================  ==================================================
+Level  Number  Mutant                                            Why no run catches it
+=====  ======  ================================================  ==================================================
+top    10      ``tcm_pass.v:75``, bit 2 of one popcount partial  A directed gather run now drives 4 to 15 group
+               sum stuck at 0                                    leaders ahead of the high lanes and catches the
+                                                                 mutant on every lane and block tried by hand, but
+                                                                 the instance that signoff draws still survives.
+                                                                 Not yet found which lane it is.
+top    20      ``tcm_address.v:131``, AG's ``v0_store`` not      A stale store bit always sits next to no valid
+               reset                                             lanes, since the stage only loads in ready cycles
+                                                                 and a reset clears the valid bits. No port shows
+                                                                 it, so this reset is redundant.
+part   4, 27   ``tcm_lane_select.v:45``, lane 33's high bits     Lane 33 (slot 0 lane 16) is used only for the low
+                                                                 half of an unaligned load, so its high halfword
+                                                                 never reaches a port. The partition returns, and
+                                                                 the top registers, 16 bits per slot that are never
+                                                                 used; trimming them is left open.
+part   91      ``tcm_crossbar.v:75``, one bank's enable stuck    The bank then also reads when idle. That costs
+               at 1                                              power but changes no port.
+=====  ======  ================================================  ==================================================
 
 The earlier draw also left ``tcm_reset_sync.v:19`` (the test-mode bypass of
 the core domain's copy of ``rst_rp_n``) alive. ``+test=reset_cold`` now ends

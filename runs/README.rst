@@ -6,17 +6,17 @@ with the grade's derates unless noted, from placement parasitics with ideal
 clocks. Hold is at FF. Overflow is global-route overflow. DRC is the router's
 marker count. Areas are cell areas without macros.
 
-==  ==================================  =========  =========  ========  ========  ==========  ====  ==========  =======
-#   Run                                 Stage      WNS ps     TNS ps    Hold ps   Overflow    DRC   Area um2    Cells
-==  ==================================  =========  =========  ========  ========  ==========  ====  ==========  =======
-1   ``tcm_part`` first synthesis, B 8   synthesis  n/a        n/a       n/a       n/a         n/a   2,677       20,630
-2   ``tcm_top`` first synthesis, B 8    synthesis  n/a        n/a       n/a       n/a         n/a   n/a         89,089
-3   ``tcm_top`` with clock gates        synthesis  n/a        n/a       n/a       n/a         n/a   11,380      66,094
-4   ``tcm_part`` placement              placement  -5.7       -5.7      -6.9      n/a         n/a   2,937       25,216
-5   ``tcm_top`` first placement         global     -391       n/a       n/a       48% tiles   n/a   n/a         ~114,000
-6   ``tcm_top`` second, resized         resize     -356.8     -103,763  -0.2      39% tiles   n/a   70,994*     ~128,000
-7   ``tcm_top`` second, legalized       placement  -747.9     -1,539,820 -0.4     n/a         n/a   n/a         111,401
-==  ==================================  =========  =========  ========  ========  ==========  ====  ==========  =======
+=  =================================  =========  ======  ==========  =======  =========  ===  ========  ========
+#  Run                                Stage      WNS ps  TNS ps      Hold ps  Overflow   DRC  Area um2  Cells
+=  =================================  =========  ======  ==========  =======  =========  ===  ========  ========
+1  ``tcm_part`` first synthesis, B 8  synthesis  n/a     n/a         n/a      n/a        n/a  2,677     20,630
+2  ``tcm_top`` first synthesis, B 8   synthesis  n/a     n/a         n/a      n/a        n/a  n/a       89,089
+3  ``tcm_top`` with clock gates       synthesis  n/a     n/a         n/a      n/a        n/a  11,380    66,094
+4  ``tcm_part`` placement             placement  -5.7    -5.7        -6.9     n/a        n/a  2,937     25,216
+5  ``tcm_top`` first placement        global     -391    n/a         n/a      48% tiles  n/a  n/a       ~114,000
+6  ``tcm_top`` second, resized        resize     -356.8  -103,763    -0.2     39% tiles  n/a  70,994*   ~128,000
+7  ``tcm_top`` second, legalized      placement  -747.9  -1,539,820  -0.4     n/a        n/a  n/a       111,401
+=  =================================  =========  ======  ==========  =======  =========  ===  ========  ========
 
 Overflow in rows 5 and 6 is the global placer's routability estimate, not a
 global route. The area marked * includes the macros. Cell counts marked ~ are
