@@ -134,7 +134,8 @@ Budgets
      - serious
      - RC works out each lane's pass, GR compares with a counter, and the
        hold is a register known one cycle ahead.
-     - placed timing of the scheduler stages at SS (``runs/``)
+     - placed timing of the scheduler stages at SS, record *Top placement and
+       global route* (AG -12.4, MX -6.1, RC +30.7 ps after legalization)
    * - B2
      - The top holds far more than the 17,000 cells estimated.
      - serious
@@ -146,7 +147,8 @@ Budgets
      - serious
      - A band of about 70 um, scalar banks at its ends, and a global route of
        the top before the outline is frozen.
-     - top global route record (``runs/``)
+     - record *Top placement and global route*: the route overflows, 90%
+       of it over the partitions and 2% in the band. Open.
    * - B4
      - The IR-drop split gave the top less than a point-fed grid drops.
      - minor

@@ -105,14 +105,42 @@ The merge path from the partitions lost 200 ps to the displaced buffers.
 .. image:: pictures/tcm_top_place.png
    :width: 600
 
+Global route
+------------
+
+We ran the global route once on the legal placement with the partition
+abstracts (``flow/early_route.tcl`` through ORFS ``run``, 8 threads). Its
+first pass overflowed and it went into the extra iterations that try to
+remove overflow. It had not finished when this record was written, so there
+is no final overflow figure. The congestion report at extra iteration 5
+(``early_route_congestion-5.rpt``) lists 20,000 congested gcells, which is
+where the report stops, so the counts below are a lower bound. We sorted them
+by the gcell's centre against the floorplan's regions (partitions at x 79 to
+343 um and y 0 to 224 um, channels between them, the band above y 224 um):
+
+=================  ===========  =========  ==============
+Region             gcells       overflow   share
+=================  ===========  =========  ==============
+over partitions    18,354       92,280     90%
+channels           920          8,504      8%
+band               686          1,805      2%
+side strips        40           108        0%
+=================  ===========  =========  ==============
+
+Most congested gcells over the partitions report a capacity of 0, since M2 to
+M6 are blocked there and only M7 is free, and they carry the nets of the
+legalized repair buffers and of the lane sets that cross the partitions. The
+band itself, which the plan sized for the centre-line crossings (finding B3),
+is not where this placement fails, but its crossings cannot be judged until
+the lane sets stop running over the partitions.
+
 What failed or was not run
 --------------------------
 
-The legal placement is not one to build on: its timing is 750 ps short and
-its buffers wall in the partitions. The global route of this placement is
-reported below if it finished in this session; otherwise the congestion across
-the centre line, the channels and the band is not measured. The outline is not
-frozen. The fix that the placement points to is in the RTL and the
+The legal placement is not one to build on: its timing is 750 ps short, its
+buffers wall in the partitions, and its global route overflows, mostly over the
+partitions. The route's final overflow and the guide counts across the centre
+line were not obtained. The outline is not frozen. The fix that the placement points to is in the RTL and the
 floorplan together: register each column's merge in its own instance, fence
 it into its side strip as the plan intends, give the vertical channel rows,
 and repair after legalization instead of during timing-driven placement.

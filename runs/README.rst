@@ -18,7 +18,9 @@ marker count. Areas are cell areas without macros.
 7  ``tcm_top`` second, legalized      placement  -747.9  -1,539,820  -0.4     n/a        n/a  n/a       111,401
 =  =================================  =========  ======  ==========  =======  =========  ===  ========  ========
 
-Overflow in rows 5 and 6 is the global placer's routability estimate, not a
+Row 7's global route overflowed and was still in its extra iterations at
+the end of the session (at iteration 5, at least 20,000 congested gcells, 90%
+of them over the partitions). Overflow in rows 5 and 6 is the global placer's routability estimate, not a
 global route. The area marked * includes the macros. Cell counts marked ~ are
 estimates from synthesis plus the buffers the log reports.
 

@@ -37,7 +37,7 @@ README's own commit.
 | Insertion delay, skew | 595 ps, 100 ps | not built yet | |
 | Static IR drop (partition 0.5%, top 2.0%) | 2.5% per rail | not run yet | |
 | Clock nets above leaf level | M5/M6 partition, M6/M7 top | not built yet | |
-| Top global route across the centre line | no overflow | see `runs/04_top_placement.rst` | |
+| Top global route | no overflow | overflows; of the first 20,000 congested gcells 90% lie over the partitions, 2% in the band | `runs/04_top_placement.rst` |
 
 ## Running it
 
