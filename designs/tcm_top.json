@@ -13,6 +13,7 @@
     "rtl/tcm_dma.v",
     "rtl/tcm_scalar.v",
     "rtl/tcm_merge.v",
+    "rtl/tcm_merge_column.v",
     "rtl/tcm_load.v",
     "rtl/tcm_regfile.v",
     "rtl/tcm_register_port.v",

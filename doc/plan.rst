@@ -75,7 +75,7 @@ Cycle  Stage  Level      Work, and the register at the end of the cycle
 6      PI     partition  input registers at the north edge
 7      BK     partition  crossbar, parity generation, bank clocked
 8      PO     partition  parity check, per-lane bank select, ``po_*`` registers
-9      MG     top        four-way merge, pass accumulation, error lane
+9      MG     top        column merges in the strips, final merge, error lane
 10     LD     top        halfword rotate, output queue, ``ld_*`` registers
 =====  =====  =========  ===================================================================
 
@@ -235,8 +235,10 @@ not line up.
 
 The top is 1.3:1 and holds the four partitions in a 2x2 array with 12 um
 channels on its south edge. The east column is mirrored about Y, so every lane
-set leaves toward the nearer side strip. The north band holds the scheduler,
-merge and output stages and carries the horizontal routes between them. About
+set leaves toward the nearer side strip, where a column merge ORs the two
+partitions of the column and accumulates their passes in its own registers.
+The north band holds the scheduler, the final two-way merge and the output
+stages and carries the horizontal routes between them. About
 2,500 nets cross the die's vertical centre line: the requests that go to both
 columns, the lane sets that meet in the final merge, and one slot's lane
 indices. Over the partitions only M7 is free, and it runs vertically, so the
@@ -245,7 +247,15 @@ cells' M2 is counted out), which needs about 70 um. The band is set to 100 um
 to leave room for the top's 11,400 um2 of cells and their repair buffers, and
 the side strips take the rest of the 1.3:1 width. The four scalar banks stand
 at the ends of the band, where their blockage of M1 to M4 does not cut the
-crossings. The outline arithmetic is in ``flow/tcm_top/outline.tcl`` and the
+crossings.
+
+GR keeps one copy of the request registers for each partition, each placed in
+the band above its partition. The south row's copies drive nets that cross the
+north row on M7 and drop to the south partitions' north edges in the
+horizontal channel. No cell can stand over a partition, so these nets are left
+unbuffered (about 120 um on M7), and the horizontal channel holds no cells.
+The first top placements, with one set of request registers and one four-way
+merge in the band, buried the partitions under repair buffers (``runs/``). The outline arithmetic is in ``flow/tcm_top/outline.tcl`` and the
 global-route check of the band is recorded in ``runs/``.
 
 Clocks, power and scan
@@ -294,7 +304,8 @@ Module                 Contents
 ``tcm_grant``          GR, ``rq_ready``, pass counter
 ``tcm_dma``            DMA input, queue, commit pipeline, ``dma_idle``
 ``tcm_scalar``         scalar banks, parity, scalar DMA words
-``tcm_merge``          MG, with the pass delay from GR
+``tcm_merge``          MG in the band: final merge, token, error lane
+``tcm_merge_column``   MG in a strip: one column's merge and passes
 ``tcm_load``           LD, with the output queue
 ``tcm_regfile``        registers and error log
 ``tcm_register_port``  both sides of the register-port handshake

@@ -50,13 +50,14 @@ module tcm_grant #(
     output wire [3:0]                   dma_word_grant,
 
     // lane requests to the partitions, registered
+    // one copy a partition, 0 NW, 1 NE, 2 SW, 3 SE
     output wire [4*38-1:0]              pi_grant,
-    output wire [38*LOCAL_BITS-1:0]     pi_bank,
-    output wire [38*8-1:0]              pi_row,
-    output wire                         pi_store,
-    output wire [16*32-1:0]             pi_wdata,
-    output wire [4*32-1:0]              pi_dma_wdata,
-    output wire                         pi_parity_invert,
+    output wire [4*38*LOCAL_BITS-1:0]   pi_bank,
+    output wire [4*38*8-1:0]            pi_row,
+    output wire [3:0]                   pi_store,
+    output wire [4*16*32-1:0]           pi_wdata,
+    output wire [4*4*32-1:0]            pi_dma_wdata,
+    output wire [3:0]                   pi_parity_invert,
 
     // scalar access and scalar DMA words, registered
     output wire                         sc_valid,
@@ -150,14 +151,12 @@ module tcm_grant #(
     endgenerate
 
     // partition requests
-    reg  [4*38-1:0]                     grant_q;
-    reg  [38*LOCAL_BITS-1:0]            bank_q;
-    reg  [38*8-1:0]                     row_q;
-    reg                                 store_q;
-    reg  [16*32-1:0]                    wdata_q;
-    reg  [4*32-1:0]                     dma_wdata_q;
-    reg                                 parity_invert_q;
+    // Each partition gets its own copy of the request registers, placed at
+    // its north edge, so that no register drives pins across the die. The
+    // synthesis script keeps the copies apart (the copy_ names), since they
+    // would otherwise be merged as equal registers.
     wire [4*38-1:0]                     grant_next;
+    reg  [4*38-1:0]                     grant_q;
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : part
@@ -171,31 +170,48 @@ module tcm_grant #(
     endgenerate
 
     always @(posedge clk) begin
-        if (core_reset) begin
+        if (core_reset)
             grant_q <= {4*38{1'b0}};
-            store_q <= 1'b0;
-            parity_invert_q <= 1'b0;
-        end else begin
+        else
             grant_q <= grant_next;
-            store_q <= rc_v0_store;
-            parity_invert_q <= rc_parity_invert;
-        end
-    end
-
-    always @(posedge clk) begin
-        bank_q <= {dma_word_local, rc_lane_local};
-        row_q <= {dma_word_row, rc_lane_row};
-        wdata_q <= rc_wdata;
-        dma_wdata_q <= dma_head_data;
     end
 
     assign pi_grant = grant_q;
-    assign pi_bank = bank_q;
-    assign pi_row = row_q;
-    assign pi_store = store_q;
-    assign pi_wdata = wdata_q;
-    assign pi_dma_wdata = dma_wdata_q;
-    assign pi_parity_invert = parity_invert_q;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : copy
+            reg [38*LOCAL_BITS-1:0] copy_bank_q;
+            reg [38*8-1:0] copy_row_q;
+            reg copy_store_q;
+            reg [16*32-1:0] copy_wdata_q;
+            reg [4*32-1:0] copy_dma_wdata_q;
+            reg copy_parity_invert_q;
+
+            always @(posedge clk) begin
+                if (core_reset) begin
+                    copy_store_q <= 1'b0;
+                    copy_parity_invert_q <= 1'b0;
+                end else begin
+                    copy_store_q <= rc_v0_store;
+                    copy_parity_invert_q <= rc_parity_invert;
+                end
+            end
+
+            always @(posedge clk) begin
+                copy_bank_q <= {dma_word_local, rc_lane_local};
+                copy_row_q <= {dma_word_row, rc_lane_row};
+                copy_wdata_q <= rc_wdata;
+                copy_dma_wdata_q <= dma_head_data;
+            end
+
+            assign pi_bank[k*38*LOCAL_BITS +: 38*LOCAL_BITS] = copy_bank_q;
+            assign pi_row[k*38*8 +: 38*8] = copy_row_q;
+            assign pi_store[k] = copy_store_q;
+            assign pi_wdata[k*16*32 +: 16*32] = copy_wdata_q;
+            assign pi_dma_wdata[k*4*32 +: 4*32] = copy_dma_wdata_q;
+            assign pi_parity_invert[k] = copy_parity_invert_q;
+        end
+    endgenerate
 
     // scalar access in the token's last pass
     reg                                 sc_valid_q;
@@ -227,7 +243,8 @@ module tcm_grant #(
     end
 
     // The four words of a scalar beat share one row, and the partition side
-    // already registers word 0's row and the beat's data, so both are reused.
+    // already registers word 0's row and the beat's data, so both are reused
+    // from the NW copy.
     assign sc_valid = sc_valid_q;
     assign sc_write = sc_write_q;
     assign sc_bank = sc_bank_q;
@@ -235,8 +252,8 @@ module tcm_grant #(
     assign sc_wdata = sc_wdata_q;
     assign sc_parity_invert = sc_parity_invert_q;
     assign sc_dma_grant = sc_dma_grant_q;
-    assign sc_dma_row = row_q[34*8 +: 8];
-    assign sc_dma_wdata = dma_wdata_q;
+    assign sc_dma_row = pi_row[34*8 +: 8];
+    assign sc_dma_wdata = pi_dma_wdata[0 +: 4*32];
 
     // pass control, an empty one-pass token while in reset
     reg                                 pass_first_q;

@@ -1,10 +1,10 @@
 `include "tcm_defaults.vh"
 
-// MG stage. The pass control from GR is delayed by three registers to meet the
-// partitions' lane sets, which are ORed over the four partitions and over the
-// passes of a token in one register. The per-lane halfword errors are kept in
-// that register too, and the slot errors and the error log record of the
-// lowest failing lane are formed from it, in the cycle the token is complete.
+// MG stage in the band. The two columns' registers in the side strips hold
+// the lane sets ORed over their partitions and passes, and this module ORs the
+// two. The pass control from GR is delayed by three registers to meet them.
+// The slot errors and the error log record of the lowest failing lane are
+// formed in the cycle the token is complete.
 
 module tcm_merge #(
     parameter integer BANKS_PER_PART = `TCM_BANKS_PER_PART,
@@ -14,7 +14,6 @@ module tcm_merge #(
     input  wire                         core_reset,
 
     // pass control and lane indices as registered by the scheduler
-    input  wire                         pass_first,
     input  wire                         pass_last,
     input  wire                         pass_v0_load,
     input  wire                         pass_v0_odd,
@@ -24,11 +23,13 @@ module tcm_merge #(
     input  wire [34*LOCAL_BITS-1:0]     pass_lane_local,
     input  wire [34*8-1:0]              pass_lane_row,
 
-    // lane sets from the four partitions
-    input  wire [4*34*32-1:0]           po_data,
-    input  wire [4*34*2-1:0]            po_error,
+    // lane sets of the west and east columns, registered in the strips
+    input  wire [34*32-1:0]             west_data,
+    input  wire [34*2-1:0]              west_error,
+    input  wire [34*32-1:0]             east_data,
+    input  wire [34*2-1:0]              east_error,
 
-    // completed token, registered
+    // completed token
     output wire                         token_valid,
     output wire                         v0_load,
     output wire                         v0_odd,
@@ -47,16 +48,14 @@ module tcm_merge #(
     localparam integer RECORD_BITS = 2 + LOCAL_BITS + 8;
 
     genvar lane;
-    genvar p;
-    genvar k;
     genvar node;
 
     // pass delay to the PO registers
     // The delay and output registers reset to a completed empty token, so
     // that the tokens in flight keep their count across a core reset.
-    localparam [5:0] EMPTY_PASS = 6'b110000;
+    localparam [4:0] EMPTY_PASS = 5'b10000;
 
-    reg [3*6-1:0] control_delay;
+    reg [3*5-1:0] control_delay;
     reg [3*34*2-1:0] lane_part_delay;
     reg [3*34*LOCAL_BITS-1:0] lane_local_delay;
     reg [3*34*8-1:0] lane_row_delay;
@@ -65,7 +64,7 @@ module tcm_merge #(
         if (core_reset)
             control_delay <= {3{EMPTY_PASS}};
         else
-            control_delay <= {control_delay[2*6-1:0], pass_first, pass_last, pass_v0_load, pass_v0_odd, pass_v1_load, pass_v1_odd};
+            control_delay <= {control_delay[2*5-1:0], pass_last, pass_v0_load, pass_v0_odd, pass_v1_load, pass_v1_odd};
     end
 
     always @(posedge clk) begin
@@ -74,62 +73,15 @@ module tcm_merge #(
         lane_row_delay <= {lane_row_delay[2*34*8-1:0], pass_lane_row};
     end
 
-    wire first = control_delay[2*6+5];
-    wire last = control_delay[2*6+4];
-    wire slot0_load = control_delay[2*6+3];
-    wire slot0_odd = control_delay[2*6+2];
-    wire slot1_load = control_delay[2*6+1];
-    wire slot1_odd = control_delay[2*6];
+    wire last = control_delay[2*5+4];
+    wire slot0_load = control_delay[2*5+3];
+    wire slot0_odd = control_delay[2*5+2];
+    wire slot1_load = control_delay[2*5+1];
+    wire slot1_odd = control_delay[2*5];
 
-    // halfword masks
-    // Lanes 0-16 are slot 1 and lanes 17-33 slot 0. An odd load drops the low
-    // half of its lane 0 and the high half of its lane 16.
-    wire [34*2-1:0] halfword_mask;
-
-    generate
-        for (lane = 0; lane < 34; lane = lane + 1) begin : g_mask
-            localparam integer INDEX = (lane < 17) ? lane : lane - 17;
-            wire load = (lane < 17) ? slot1_load : slot0_load;
-            if (INDEX == 0) begin : g_first
-                wire odd = (lane < 17) ? slot1_odd : slot0_odd;
-                assign halfword_mask[lane*2] = load & ~odd;
-                assign halfword_mask[lane*2+1] = load;
-            end else if (INDEX == 16) begin : g_last
-                wire odd = (lane < 17) ? slot1_odd : slot0_odd;
-                assign halfword_mask[lane*2] = load & odd;
-                assign halfword_mask[lane*2+1] = 1'b0;
-            end else begin : g_middle
-                assign halfword_mask[lane*2] = load;
-                assign halfword_mask[lane*2+1] = load;
-            end
-        end
-    endgenerate
-
-    // four-way merge
-    wire [34*32-1:0] merged_data;
-    wire [34*2-1:0] merged_error;
-
-    generate
-        for (k = 0; k < 34*32; k = k + 1) begin : g_merge_data
-            wire [3:0] part_bit;
-            for (p = 0; p < 4; p = p + 1) begin : g_part
-                assign part_bit[p] = po_data[p*34*32+k];
-            end
-            assign merged_data[k] = |part_bit;
-        end
-
-        for (k = 0; k < 34*2; k = k + 1) begin : g_merge_error
-            wire [3:0] part_bit;
-            for (p = 0; p < 4; p = p + 1) begin : g_part
-                assign part_bit[p] = po_error[p*34*2+k];
-            end
-            assign merged_error[k] = |part_bit & halfword_mask[k];
-        end
-    endgenerate
-
-    // pass accumulation and token register
-    reg [34*32-1:0] lane_data;
-    reg [34*2-1:0] lane_error;
+    // token register
+    wire [34*32-1:0] lane_data = west_data | east_data;
+    wire [34*2-1:0] lane_error = west_error | east_error;
     reg [34*2-1:0] lane_part;
     reg [34*LOCAL_BITS-1:0] lane_local;
     reg [34*8-1:0] lane_row;
@@ -141,8 +93,6 @@ module tcm_merge #(
     reg v1_odd_r;
 
     always @(posedge clk) begin
-        lane_data <= merged_data | (lane_data & {34*32{~first}});
-        lane_error <= merged_error | (lane_error & {34*2{~first}});
         lane_part <= lane_part_delay[2*34*2 +: 34*2];
         lane_local <= lane_local_delay[2*34*LOCAL_BITS +: 34*LOCAL_BITS];
         lane_row <= lane_row_delay[2*34*8 +: 34*8];

@@ -49,12 +49,12 @@ module tcm_scheduler #(
 
     // lane requests to the partitions
     output wire [4*38-1:0]              pi_grant,
-    output wire [38*LOCAL_BITS-1:0]     pi_bank,
-    output wire [38*8-1:0]              pi_row,
-    output wire                         pi_store,
-    output wire [16*32-1:0]             pi_wdata,
-    output wire [4*32-1:0]              pi_dma_wdata,
-    output wire                         pi_parity_invert,
+    output wire [4*38*LOCAL_BITS-1:0]   pi_bank,
+    output wire [4*38*8-1:0]            pi_row,
+    output wire [3:0]                   pi_store,
+    output wire [4*16*32-1:0]           pi_wdata,
+    output wire [4*4*32-1:0]            pi_dma_wdata,
+    output wire [3:0]                   pi_parity_invert,
 
     // scalar access and scalar DMA words
     output wire                         sc_valid,

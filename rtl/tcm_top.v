@@ -131,12 +131,12 @@ module tcm_top #(
     // scheduler outputs
     wire rq_ready_next;
     wire [4*38-1:0] pi_grant;
-    wire [38*LOCAL_BITS-1:0] pi_bank;
-    wire [38*8-1:0] pi_row;
-    wire pi_store;
-    wire [16*32-1:0] pi_wdata;
-    wire [4*32-1:0] pi_dma_wdata;
-    wire pi_parity_invert;
+    wire [4*38*LOCAL_BITS-1:0] pi_bank;
+    wire [4*38*8-1:0] pi_row;
+    wire [3:0] pi_store;
+    wire [4*16*32-1:0] pi_wdata;
+    wire [4*4*32-1:0] pi_dma_wdata;
+    wire [3:0] pi_parity_invert;
     wire sc_valid;
     wire sc_write;
     wire [1:0] sc_bank;
@@ -230,12 +230,12 @@ module tcm_top #(
         .scan_in(scan_in[0 +: 8]),
         .scan_out(scan_out[0 +: 8]),
         .pi_grant(pi_grant[0*38 +: 38]),
-        .pi_bank(pi_bank),
-        .pi_row(pi_row),
-        .pi_store(pi_store),
-        .pi_wdata(pi_wdata),
-        .pi_dma_wdata(pi_dma_wdata),
-        .pi_parity_invert(pi_parity_invert),
+        .pi_bank(pi_bank[0*38*LOCAL_BITS +: 38*LOCAL_BITS]),
+        .pi_row(pi_row[0*38*8 +: 38*8]),
+        .pi_store(pi_store[0]),
+        .pi_wdata(pi_wdata[0*16*32 +: 16*32]),
+        .pi_dma_wdata(pi_dma_wdata[0*4*32 +: 4*32]),
+        .pi_parity_invert(pi_parity_invert[0]),
         .po_data(po_data[0*34*32 +: 34*32]),
         .po_error(po_error[0*34*2 +: 34*2])
     );
@@ -248,12 +248,12 @@ module tcm_top #(
         .scan_in(scan_in[8 +: 8]),
         .scan_out(scan_out[8 +: 8]),
         .pi_grant(pi_grant[1*38 +: 38]),
-        .pi_bank(pi_bank),
-        .pi_row(pi_row),
-        .pi_store(pi_store),
-        .pi_wdata(pi_wdata),
-        .pi_dma_wdata(pi_dma_wdata),
-        .pi_parity_invert(pi_parity_invert),
+        .pi_bank(pi_bank[1*38*LOCAL_BITS +: 38*LOCAL_BITS]),
+        .pi_row(pi_row[1*38*8 +: 38*8]),
+        .pi_store(pi_store[1]),
+        .pi_wdata(pi_wdata[1*16*32 +: 16*32]),
+        .pi_dma_wdata(pi_dma_wdata[1*4*32 +: 4*32]),
+        .pi_parity_invert(pi_parity_invert[1]),
         .po_data(po_data[1*34*32 +: 34*32]),
         .po_error(po_error[1*34*2 +: 34*2])
     );
@@ -266,12 +266,12 @@ module tcm_top #(
         .scan_in(scan_in[16 +: 8]),
         .scan_out(scan_out[16 +: 8]),
         .pi_grant(pi_grant[2*38 +: 38]),
-        .pi_bank(pi_bank),
-        .pi_row(pi_row),
-        .pi_store(pi_store),
-        .pi_wdata(pi_wdata),
-        .pi_dma_wdata(pi_dma_wdata),
-        .pi_parity_invert(pi_parity_invert),
+        .pi_bank(pi_bank[2*38*LOCAL_BITS +: 38*LOCAL_BITS]),
+        .pi_row(pi_row[2*38*8 +: 38*8]),
+        .pi_store(pi_store[2]),
+        .pi_wdata(pi_wdata[2*16*32 +: 16*32]),
+        .pi_dma_wdata(pi_dma_wdata[2*4*32 +: 4*32]),
+        .pi_parity_invert(pi_parity_invert[2]),
         .po_data(po_data[2*34*32 +: 34*32]),
         .po_error(po_error[2*34*2 +: 34*2])
     );
@@ -284,12 +284,12 @@ module tcm_top #(
         .scan_in(scan_in[24 +: 8]),
         .scan_out(scan_out[24 +: 8]),
         .pi_grant(pi_grant[3*38 +: 38]),
-        .pi_bank(pi_bank),
-        .pi_row(pi_row),
-        .pi_store(pi_store),
-        .pi_wdata(pi_wdata),
-        .pi_dma_wdata(pi_dma_wdata),
-        .pi_parity_invert(pi_parity_invert),
+        .pi_bank(pi_bank[3*38*LOCAL_BITS +: 38*LOCAL_BITS]),
+        .pi_row(pi_row[3*38*8 +: 38*8]),
+        .pi_store(pi_store[3]),
+        .pi_wdata(pi_wdata[3*16*32 +: 16*32]),
+        .pi_dma_wdata(pi_dma_wdata[3*4*32 +: 4*32]),
+        .pi_parity_invert(pi_parity_invert[3]),
         .po_data(po_data[3*34*32 +: 34*32]),
         .po_error(po_error[3*34*2 +: 34*2])
     );
@@ -312,13 +312,49 @@ module tcm_top #(
     wire [LOCAL_BITS-1:0] error_local;
     wire [7:0] error_row;
 
+    wire [34*32-1:0] west_data;
+    wire [34*2-1:0] west_error;
+    wire [34*32-1:0] east_data;
+    wire [34*2-1:0] east_error;
+
+    tcm_merge_column u_merge_west (
+        .clk(clk),
+        .core_reset(core_reset),
+        .pass_first(pass_first),
+        .pass_v0_load(pass_v0_load),
+        .pass_v0_odd(pass_v0_odd),
+        .pass_v1_load(pass_v1_load),
+        .pass_v1_odd(pass_v1_odd),
+        .north_data(po_data[0*34*32 +: 34*32]),
+        .north_error(po_error[0*34*2 +: 34*2]),
+        .south_data(po_data[2*34*32 +: 34*32]),
+        .south_error(po_error[2*34*2 +: 34*2]),
+        .lane_data(west_data),
+        .lane_error(west_error)
+    );
+
+    tcm_merge_column u_merge_east (
+        .clk(clk),
+        .core_reset(core_reset),
+        .pass_first(pass_first),
+        .pass_v0_load(pass_v0_load),
+        .pass_v0_odd(pass_v0_odd),
+        .pass_v1_load(pass_v1_load),
+        .pass_v1_odd(pass_v1_odd),
+        .north_data(po_data[1*34*32 +: 34*32]),
+        .north_error(po_error[1*34*2 +: 34*2]),
+        .south_data(po_data[3*34*32 +: 34*32]),
+        .south_error(po_error[3*34*2 +: 34*2]),
+        .lane_data(east_data),
+        .lane_error(east_error)
+    );
+
     tcm_merge #(
         .BANKS_PER_PART(BANKS_PER_PART),
         .LOCAL_BITS(LOCAL_BITS)
     ) u_merge (
         .clk(clk),
         .core_reset(core_reset),
-        .pass_first(pass_first),
         .pass_last(pass_last),
         .pass_v0_load(pass_v0_load),
         .pass_v0_odd(pass_v0_odd),
@@ -327,8 +363,10 @@ module tcm_top #(
         .pass_lane_part(pass_lane_part),
         .pass_lane_local(pi_bank[0 +: 34*LOCAL_BITS]),
         .pass_lane_row(pi_row[0 +: 34*8]),
-        .po_data(po_data),
-        .po_error(po_error),
+        .west_data(west_data),
+        .west_error(west_error),
+        .east_data(east_data),
+        .east_error(east_error),
         .token_valid(token_valid),
         .v0_load(v0_load),
         .v0_odd(v0_odd),

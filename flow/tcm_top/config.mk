@@ -25,6 +25,7 @@ export SYNTH_ARGS = -noabc
 # enable mux, which costs less than a gate and its share of the tree.
 export SYNTH_SCRIPT = $(TCM_FLOW)/synth_clock_gates.tcl
 export TCM_CLOCK_GATE_MIN = 16
+export TCM_REGISTER_COPIES = 1
 
 # Macros
 # The partition's views are its abstract, taken from the placed partition
@@ -69,9 +70,8 @@ export TCM_SYNC_FIRST_STAGE = *stage1*
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6
 
-# Final report
-export PRE_FINAL_REPORT_TCL = $(TCM_FLOW)/tcm_top/layer_rc.tcl
 
 # Floorplan targets, held by scripts/check_floorplan.tcl
 export TCM_PLACED_UTILIZATION = 70
@@ -81,3 +81,6 @@ export TCM_SUPPLY_LAYER = M9
 export TCM_PIN_SIDES = rq_*:north:M5,M7 ld_*:north:M5,M7 dma_*:west:M4,M6 \
     rp_*:east:M4,M6 clk:south:M5,M7 clk_rp:south:M5,M7 rst_*:south:M5,M7 \
     scan_*:south:M5,M7 test_mode:south:M5,M7
+
+# Clock tree, routing and finishing
+include $(TCM_ROOT)/flow/tcm_top/late.mk
