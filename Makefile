@@ -45,7 +45,8 @@ stage = flow/stage.sh $(stamps)/$(2) $(3) -- $(4) "dont_use=$(DONT_USE)" --
 rtl := $(sort $(wildcard rtl/*.v rtl/*.vh))
 floorplan_hooks = flow/$(1)/config.mk $(filter-out %/registers.tcl %/release.tcl,$(wildcard flow/$(1)/*.tcl)) flow/pins.tcl flow/scan_swap.tcl
 place_hooks = flow/$(1)/config.mk flow/scan_stitch.tcl $(wildcard flow/$(1)/registers.tcl flow/$(1)/release.tcl)
-late_hooks = flow/$(1)/config.mk
+late_hooks = flow/$(1)/config.mk flow/$(1)/late.mk flow/pre_cts.tcl flow/post_cts.tcl \
+    $(wildcard constraints/$(1)*.sdc) flow/grade.tcl
 
 # Stages of a level
 # Synthesis keys on the RTL and constraints, and the floorplan on the netlist
@@ -96,21 +97,27 @@ endef
 
 # Partition abstract
 # Read by the top as a macro, one Liberty view per corner, each written in a
-# session with only that corner loaded. It comes from the placed partition
-# until the partition is routed.
+# session with only that corner loaded. PART_VIEW_STAGE picks the partition's
+# database it comes from: 3_place lets the top start early, 6_final is the
+# routed partition with its extracted parasitics.
+PART_VIEW_STAGE ?= 3_place
+part_view_step = $(if $(filter 3_place,$(PART_VIEW_STAGE)),place,final)
 part_abstract := $(BUILD)/tcm_part/abstract
 part_views := $(part_abstract)/tcm_part.lef $(addprefix $(part_abstract)/tcm_part_,slow.lib typical.lib fast.lib)
 
 .PHONY: tcm_part-abstract tcm_part-views
-tcm_part-abstract: tcm_part-place
-	@$(call stage,tcm_part,abstract,$(part_abstract)/tcm_part_fast.lib,$(stamps)/place flow/abstract.tcl constraints/tcm_part.sdc constraints/tcm_part_func.sdc) \
+tcm_part-abstract: tcm_part-$(part_view_step)
+	@$(call stage,tcm_part,abstract,$(part_abstract)/tcm_part_fast.lib,$(BUILD)/tcm_part/stamps/$(part_view_step) flow/abstract.tcl constraints/tcm_part.sdc constraints/tcm_part_func.sdc flow/grade.tcl) \
 	    $(MAKE) --no-print-directory tcm_part-views
+
+part_view = $(call orfs,tcm_part,run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl TCM_ABSTRACT=$(CURDIR)/$(part_abstract) \
+    TCM_ABSTRACT_SOURCE=$(PART_VIEW_STAGE) TCM_VIEW_CORNER=$(1))
 
 tcm_part-views:
 	mkdir -p $(part_abstract)
-	$(call orfs,tcm_part,run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl TCM_ABSTRACT=$(CURDIR)/$(part_abstract) TCM_VIEW_CORNER=slow)
-	$(call orfs,tcm_part,run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl TCM_ABSTRACT=$(CURDIR)/$(part_abstract) TCM_VIEW_CORNER=typical)
-	$(call orfs,tcm_part,run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl TCM_ABSTRACT=$(CURDIR)/$(part_abstract) TCM_VIEW_CORNER=fast)
+	$(call part_view,slow)
+	$(call part_view,typical)
+	$(call part_view,fast)
 
 $(eval $(call level_stages,tcm_part,,))
 $(eval $(call level_stages,tcm_top,tcm_part-abstract,$(part_views)))

@@ -14,6 +14,10 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/$source_stage.odb
 
+# Port delays count from the built tree's mean arrival once there is one.
+if {![string match 3_* $source_stage]} {
+    set ::clock_tree_built 1
+}
 set mode func
 set drive_ports 0
 set root $::env(TCM_ROOT)

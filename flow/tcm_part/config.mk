@@ -56,6 +56,7 @@ export TCM_SCAN_LENGTH = 400
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M5
 
 # Floorplan targets, held by scripts/check_floorplan.tcl
 export TCM_BANKS := $(shell sed -n 's/^`define TCM_BANKS_PER_PART *//p' $(TCM_ROOT)/rtl/tcm_defaults.vh)
@@ -65,3 +66,7 @@ export TCM_TOP_LAYER = M6
 export TCM_SUPPLY_LAYER = M6
 export TCM_PIN_SIDES = clk:north:M5 pi_*:north:M5 rst_n:north:M5 scan_en:north:M5 \
     test_mode:north:M5 scan_in*:north:M5 po_*:west:M4,M6 scan_out*:west:M4,M6
+
+
+# Clock tree, routing and finishing
+include $(TCM_ROOT)/flow/tcm_part/late.mk

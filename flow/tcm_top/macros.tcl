@@ -75,6 +75,38 @@ foreach name {u_part_nw u_part_ne u_part_sw u_part_se} {
         [expr {[$box xMax] + $keepout_x}] [expr {[$box yMax] + $keepout_y}]
 }
 
+# Keep-out over the horizontal channel
+# The south row's requests come down over the north row on M7 and drop to the
+# south partitions' north edges in this channel. Cells here would sit under
+# those vias, and registers pulled down toward the pins would put the long net
+# on their inputs instead of their outputs, so the channel holds no cells.
+set array_left [expr {min($west, $east) * $dbu - $keepout_x}]
+set array_right [expr {(max($west, $east) + $part_width) * $dbu + $keepout_x}]
+odb::dbBlockage_create $block [expr {round($array_left)}] [expr {round(($south + $part_height) * $dbu)}] \
+    [expr {round($array_right)}] [expr {round($north * $dbu)}]
+
+# Requests of the south row
+# Each such net runs from its register in the band across the north row to
+# the south partition's pin. Repair would buffer it over the north row, where
+# no cell can stand, so these nets are left unbuffered and routed on M7.
+set untouched 0
+foreach name {u_part_sw u_part_se} {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        if {[string match pi_* [[$iterm getMTerm] getName]]} {
+            $net setDoNotTouch 1
+            incr untouched
+        }
+    }
+}
+if {$untouched == 0} {
+    utl::error FLW 921 "No request nets found on the south partitions"
+}
+utl::info FLW 922 "South row requests left unbuffered: $untouched nets"
+
 # Scalar banks
 set banks {}
 foreach inst [$block getInsts] {
