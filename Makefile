@@ -42,11 +42,16 @@ results = $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
 stamps = $(BUILD)/$(1)/stamps
 stage = flow/stage.sh $(stamps)/$(2) $(3) -- $(4) "dont_use=$(DONT_USE)" --
 
-rtl := $(sort $(wildcard rtl/*.v rtl/*.vh))
-floorplan_hooks = flow/$(1)/config.mk $(filter-out %/registers.tcl %/release.tcl,$(wildcard flow/$(1)/*.tcl)) flow/pins.tcl flow/scan_swap.tcl
+# Synthesis inputs of each level, as flow/LEVEL/config.mk reads them
+part_rtl := $(addprefix rtl/,tcm_part.v tcm_crossbar.v tcm_lane_select.v tcm_bank.v tcm_defaults.vh)
+synth_inputs_tcm_part := $(part_rtl)
+synth_inputs_tcm_top := $(filter-out $(part_rtl),$(sort $(wildcard rtl/*.v rtl/*.vh))) \
+    rtl/tcm_bank.v rtl/tcm_defaults.vh flow/synth_clock_gates.tcl
+floorplan_hooks = flow/$(1)/config.mk $(filter-out %/registers.tcl %/release.tcl %/route.tcl %/layer_rc.tcl,$(wildcard flow/$(1)/*.tcl)) flow/pins.tcl flow/scan_swap.tcl
 place_hooks = flow/$(1)/config.mk flow/scan_stitch.tcl $(wildcard flow/$(1)/registers.tcl flow/$(1)/release.tcl)
-late_hooks = flow/$(1)/config.mk flow/$(1)/late.mk flow/pre_cts.tcl flow/post_cts.tcl \
+cts_hooks = flow/$(1)/config.mk flow/$(1)/late.mk flow/$(1)/cts.mk flow/pre_cts.tcl flow/post_cts.tcl \
     $(wildcard constraints/$(1)*.sdc) flow/grade.tcl
+route_hooks = flow/$(1)/route.mk $(wildcard flow/$(1)/route.tcl flow/$(1)/layer_rc.tcl)
 
 # Stages of a level
 # Synthesis keys on the RTL and constraints, and the floorplan on the netlist
@@ -57,7 +62,7 @@ define level_stages
 
 # Scan flops replace the plain ones right after synthesis.
 $(1)-synth: $(2)
-	@$(call stage,$(1),synth,$(call results,$(1))/1_synth.odb,$(rtl) $(wildcard constraints/$(1)*.sdc) flow/grade.tcl flow/synth_clock_gates.tcl flow/scan_swap.tcl flow/$(1)/config.mk) \
+	@$(call stage,$(1),synth,$(call results,$(1))/1_synth.odb,$(synth_inputs_$(1)) $(wildcard constraints/$(1)*.sdc) flow/grade.tcl flow/scan_swap.tcl flow/$(1)/config.mk) \
 	    $(MAKE) --no-print-directory $(1)-synth-run
 
 $(1)-synth-run:
@@ -73,11 +78,11 @@ $(1)-place: $(1)-floorplan
 	    $(call orfs,$(1),do-place)
 
 $(1)-cts: $(1)-place
-	@$(call stage,$(1),cts,$(call results,$(1))/4_cts.odb,$(stamps)/place $(call late_hooks,$(1))) \
+	@$(call stage,$(1),cts,$(call results,$(1))/4_cts.odb,$(stamps)/place $(call cts_hooks,$(1))) \
 	    $(call orfs,$(1),do-cts)
 
 $(1)-route: $(1)-cts
-	@$(call stage,$(1),route,$(call results,$(1))/5_route.odb,$(stamps)/cts $(call late_hooks,$(1))) \
+	@$(call stage,$(1),route,$(call results,$(1))/5_route.odb,$(stamps)/cts $(call route_hooks,$(1))) \
 	    $(call orfs,$(1),do-route)
 
 $(1)-check: $(1)-place
@@ -91,7 +96,7 @@ $(1)-early-route: $(1)-place
 	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/early_route.tcl)
 
 $(1)-final: $(1)-route
-	@$(call stage,$(1),final,$(call results,$(1))/6_final.odb,$(stamps)/route $(call late_hooks,$(1))) \
+	@$(call stage,$(1),final,$(call results,$(1))/6_final.odb,$(stamps)/route $(call route_hooks,$(1))) \
 	    $(call orfs,$(1),do-finish)
 endef
 

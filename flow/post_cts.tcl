@@ -47,11 +47,14 @@ if {[llength $sinks] == 0} {
     utl::error FLW 952 "No ungated register clock pins found"
 }
 
-# Banks onto the nearest flop's leaf net
-# Each bank's clock pin joins the leaf net of the flop nearest to it, so that
-# it is clocked with the flops around it.
+# Banks beside the nearest leaf buffer
+# Each bank gets a clock buffer of its own, fed from the net that feeds the
+# leaf buffer of the flop nearest to it, so that the bank is clocked with the
+# flops around it. Hung on a leaf net directly, four banks (25 fF a clock pin)
+# slowed one leaf buffer and clocked the banks 130 ps after the flops.
 foreach inst_name $::tcm_bank_clocks {
-    set iterm [[$block findInst $inst_name] findITerm clk]
+    set bank [$block findInst $inst_name]
+    set iterm [$bank findITerm clk]
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance 1e18
@@ -63,11 +66,41 @@ foreach inst_name $::tcm_bank_clocks {
             set best_distance $distance
         }
     }
-    set leaf [$best getNet]
-    $iterm connect $leaf
-    utl::info FLW 953 [format "%s clk on %s, %.1f um from %s" $inst_name [$leaf getName] \
-        [expr {$best_distance / $dbu}] [[$best getInst] getName]]
+    set driver [[$best getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        utl::error FLW 955 "Clock net [[$best getNet] getName] has no buffer"
+    }
+    set leaf_buffer [$driver getInst]
+    set branch ""
+    foreach input [$leaf_buffer getITerms] {
+        if {[$input isInputSignal]} {
+            set branch [$input getNet]
+        }
+    }
+    if {$branch eq ""} {
+        utl::error FLW 954 "Leaf buffer [$leaf_buffer getName] has no input net"
+    }
+
+    set master [$leaf_buffer getMaster]
+    set name [string map {. _ [ _ ] _ \\ {}} $inst_name]
+    set buffer [odb::dbInst_create $block $master clkbuf_bank_$name]
+    set net [odb::dbNet_create $block clknet_bank_$name]
+    $net setSigType CLOCK
+    foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} {
+            $pin connect $branch
+        } elseif {[$pin isOutputSignal]} {
+            $pin connect $net
+        }
+    }
+    $iterm connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 953 [format "%s clocked by %s from %s, %.1f um from %s" $inst_name [$buffer getName] \
+        [$branch getName] [expr {$best_distance / $dbu}] [[$best getInst] getName]]
 }
+global_connect
+detailed_placement
 
 # Constraints against the built tree
 # Port delays count from the mean clock arrival at the registers, which the

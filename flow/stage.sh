@@ -34,7 +34,8 @@ hash=$(
 )
 
 # make -n runs this script too, since the command holds $(MAKE).
-flags=${MAKEFLAGS%% *}
+makeflags=${MAKEFLAGS:-}
+flags=${makeflags%% *}
 if [ -n "$flags" ] && [ "${flags#-}" = "$flags" ] && [ "${flags//[^n]/}" != "" ]; then
     echo "$*"
     exit 0

@@ -18,14 +18,15 @@ set script [string map [list $marker "$gate$marker"] $script]
 # Register copies
 # The top gives each partition its own copy of the request registers (the
 # copy_ names). Yosys would merge them as equal flops, so they are marked keep
-# before the first optimization. A level that sets TCM_REGISTER_COPIES must
-# have some, or the names have changed.
+# before the first optimization. Tcl has a proc of its own, so the pass is
+# called as "yosys proc". A level that sets TCM_REGISTER_COPIES must have
+# some copies, or their names have changed.
 if { [info exists ::env(TCM_REGISTER_COPIES)] && $::env(TCM_REGISTER_COPIES) } {
   set top_marker {hierarchy -check -top $::env(DESIGN_NAME)}
   if { [string first $top_marker $script] < 0 } {
     error "synth.tcl no longer has the line '$top_marker'"
   }
-  set keep "proc\nselect -set copies w:*copy_* %ci1 c:* %i\nselect -assert-min 1 @copies\nsetattr -set keep 1 @copies\n"
+  set keep "yosys proc\nselect -set copies w:*copy_* %ci1 c:* %i\nselect -assert-min 1 @copies\nsetattr -set keep 1 @copies\n"
   set script [string map [list $top_marker "$top_marker\n$keep"] $script]
 }
 

@@ -1,17 +1,5 @@
 # Top settings from the clock tree on
-# They are kept apart from config.mk, so that a change here restarts the flow
-# at the clock tree and not at the floorplan.
-
-# Clock tree
-# Timing is repaired after the tree in post_cts.tcl, once the SDC has been
-# read against the built tree. The trunk and branches run on M6 and M7, and
-# the scalar banks are hung on the register tree.
-export TCM_BANK_MASTER = fakeram7_256x34
-export TCM_CLOCK_LAYER = M6
-export TCM_SDC = $(SDC_FILE)
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(TCM_FLOW)/pre_cts.tcl
-export POST_CTS_TCL = $(TCM_FLOW)/post_cts.tcl
-
-# Final report
-export PRE_FINAL_REPORT_TCL = $(TCM_FLOW)/tcm_top/layer_rc.tcl
+# They are kept apart from config.mk, so that a change in them restarts the
+# flow at the stage that reads them, not at the floorplan.
+include $(TCM_ROOT)/flow/tcm_top/cts.mk
+include $(TCM_ROOT)/flow/tcm_top/route.mk

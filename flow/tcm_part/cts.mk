@@ -1,0 +1,11 @@
+# Partition clock tree settings
+
+# Clock tree
+# Timing is repaired after the tree in post_cts.tcl, once the SDC has been
+# read against the built tree. The tree above the leaves runs on M5 and M6.
+export TCM_BANK_MASTER = fakeram7_256x34
+export TCM_CLOCK_LAYER = M5
+export TCM_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TCM_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TCM_FLOW)/post_cts.tcl

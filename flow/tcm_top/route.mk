@@ -1,0 +1,4 @@
+# Top routing and finishing settings
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TCM_FLOW)/tcm_top/layer_rc.tcl
