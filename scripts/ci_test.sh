@@ -27,8 +27,8 @@ step() {
 
 # Function at each level
 step lock signoff lock
-step top_function signoff run signoff/tcm_top.toml --only lock,design,bench --out "$out/signoff/top_function"
-step part_function signoff run signoff/tcm_part.toml --only lock,design,bench --out "$out/signoff/part_function"
+step top_function signoff run signoff/tcm_top.toml --only lock,design,bench,coverage --out "$out/signoff/top_function"
+step part_function signoff run signoff/tcm_part.toml --only lock,design,bench,coverage --out "$out/signoff/part_function"
 step top_mutants signoff run signoff/tcm_top.toml -j 12 --only mutants --out "$out/signoff/top_mutants"
 step part_mutants signoff run signoff/tcm_part.toml -j 12 --only mutants --out "$out/signoff/part_mutants"
 
