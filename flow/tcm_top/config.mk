@@ -59,7 +59,9 @@ export PDN_TCL = $(TCM_FLOW)/tcm_top/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TCM_FLOW)/tcm_top/requests.tcl
 export POST_GLOBAL_PLACE_TCL = $(TCM_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(TCM_FLOW)/tcm_top/release.tcl
 # Repair still puts buffers on the long nets over the partitions, up to half a
 # partition from the nearest free row. The limit is in microns, x and y.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {70 70}

@@ -88,18 +88,24 @@ odb::dbBlockage_create $block [expr {round($array_left)}] [expr {round(($south +
 # Requests of the south row
 # Each such net runs from its register in the band across the north row to
 # the south partition's pin. Repair would buffer it over the north row, where
-# no cell can stand, so these nets are left unbuffered and routed on M7.
+# no cell can stand, so these nets are left unbuffered and routed on M7. The
+# scan flop has only QN, so an inverter drives each net, and it is sized up
+# to carry about 120 um of wire. flow/tcm_top/requests.tcl places the flop
+# and the inverter in the band.
 set untouched 0
 foreach name {u_part_sw u_part_se} {
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+        if {$net eq "NULL" || ![$iterm isInputSignal] || ![string match pi_* [[$iterm getMTerm] getName]]} {
             continue
         }
-        if {[string match pi_* [[$iterm getMTerm] getName]]} {
-            $net setDoNotTouch 1
-            incr untouched
+        $net setDoNotTouch 1
+        incr untouched
+        set inverter [[$net getFirstOutput] getInst]
+        if {![string match INV* [[$inverter getMaster] getName]]} {
+            utl::error FLW 923 "[$net getName] is driven by [[$inverter getMaster] getName], not an inverter"
         }
+        $inverter swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_R]
     }
 }
 if {$untouched == 0} {
