@@ -5,7 +5,7 @@ load_design 3_place.odb 3_place.sdc
 source $::env(FASTROUTE_TCL)
 
 pin_access
-global_route -allow_congestion -verbose -congestion_iterations 30 -congestion_report_iter_step 5 \
+global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_iter_step 5 \
     -congestion_report_file $::env(REPORTS_DIR)/early_route_congestion.rpt
 set guide_file $::env(RESULTS_DIR)/early_route.guide
 write_guides $guide_file

@@ -1,0 +1,250 @@
+Own layout checks
+=================
+
+Three figures that the requirements ask for at each level are not measured by
+the ``signoff`` command: the share of super-low-Vt cells, the routed clock
+wire length by layer, and the derated worst slack. We measure them with three
+OpenROAD scripts that read a level's database and never write to it.
+``scripts/layout_checks.sh`` runs them one after the other, prints each
+table and exits with 1 if any of them fails. Each script also writes its
+table to ``build/checks2/LEVEL/`` with its log beside it.
+
+Every script ends with a line ``NAME: PASS`` or ``NAME: FAIL``, and the driver
+counts a check as passed only when openroad exits with 0 and the report ends
+in PASS. A missing tool, database, SPEF or Liberty file, a crash, a time-out
+(3600 s per check) or a report without its last line is a failure.
+
+The Liberty views are the ones that the level's flow uses. The driver reads
+``SLOW_LIB_FILES`` and ``FAST_LIB_FILES`` from the level's ``config.mk``
+together with the platform's, so the LVT, RVT and SLVT views that
+``ASAP7_USE_VT`` picks, the bank macro's view and, at the top, the
+partition's abstract are all read as in the flow.
+
+Running them
+------------
+
+::
+
+    scripts/layout_checks.sh LEVEL ODB
+    scripts/layout_checks.sh tcm_part build/flow/tcm_part/results/asap7/tcm_part/base/6_final.odb
+
+LEVEL is ``tcm_part`` or ``tcm_top``.
+
+=========================  ===================================================
+Option or variable         Effect
+=========================  ===================================================
+``--only CHECK``           runs one of ``vt_share``, ``clock_layers``,
+                           ``derated_slack``
+``--spef FILE``            parasitics for the slack, by default the SPEF
+                           beside the database with the same stem
+``CHECK_OUT``              report directory instead of ``build/checks2/LEVEL``
+``TCM_ROOT``               checkout whose constraints are read, by default
+                           this one
+``CHECK_SLVT_LIMIT``       SLVT limit in percent, by default 35
+``CHECK_CLOCK_LAYERS``     planned clock layers above the leaf level, by
+                           default ``M5 M6`` in the partition, ``M6 M7`` at the
+                           top
+=========================  ===================================================
+
+SLVT share
+----------
+
+``scripts/vt_share.tcl`` sorts every standard cell of the level by the end
+of its master's name: ``_SL`` is SLVT, ``_L`` is LVT and ``_R`` is RVT. Macros
+(``fakeram7_256x34`` and, at the top, ``tcm_part``), fill, decap and tap cells
+are left out. A logic cell whose name has none of the three endings makes the
+check fail, because it would otherwise drop out of the count unseen.
+
+The table gives the count and the area of each class with their shares. The
+requirements limit SLVT to 35% of the cells of each level, so the limit is
+held against the share by count. The share by area is printed alongside.
+
+Clock wire length by layer
+--------------------------
+
+``scripts/clock_layers.tcl`` takes as clock nets every net of sig type
+CLOCK, and every net reached from the ports ``clk`` and ``clk_rp`` through
+buffers, inverters and the clock input of ``ICGx`` cells. It sorts each net
+into one of two classes.
+
+* A net above the leaf level drives only buffers, inverters and clock gates.
+* A leaf net drives at least one register clock pin, macro pin or other
+  cell.
+
+CTS also hangs dummy loads (``clkload*``) on some nets. These are inverters
+or buffers with an open output, and they count with the tree cells, not as
+sinks.
+
+The length of a net is read from its routing in the database with a
+``dbWireDecoder``. Two points that follow each other in one path make a
+segment on the layer in force at the second point, and vias and patches add
+no length. On one routed net the totals by layer agreed with
+``report_wire_length -detailed_route`` to 0.1 um. The table gives the length
+per layer for each class.
+
+Nets above the leaf level must run on the planned layers, M5 and M6 in the
+partition and M6 and M7 at the top (*Copperhead-TCM plan*, section Clocks,
+power and scan). Each such net still needs vias and short jogs down to its
+driver and its buffers' pins. We allow a net 10% of its own length on other
+layers, or 5 um if that is more, and a net with more off-plan length than
+that fails. The table lists the eight nets with the most off-plan length
+against their allowance. A clock net with no routing, or with only global
+routing, is a failure and is never counted as zero.
+
+Derated worst slack
+-------------------
+
+``scripts/derated_slack.tcl`` defines a slow and a fast corner with the
+level's Liberty views, reads the database and then the level's functional
+SDC (``constraints/tcm_part_func.sdc`` or ``constraints/tcm_top_func.sdc``)
+from the checkout named by ``TCM_ROOT``. The SDC sources the grade set-up,
+which sets the OCV and aging derates, so the slack is derated exactly as the
+grade asks.
+
+Before the SDC is read, the script sets ``clock_tree_built`` to 1 when the
+database holds CTS's ``clkbuf_*`` buffers, so that the port delays count from
+the built tree's mean arrival, and to 0 before the tree. With a tree the
+clocks are propagated.
+
+The parasitics come from the SPEF when there is one. A routed database
+without a SPEF is extracted with the platform's OpenRCX rules into
+``extracted.spef`` in the report directory, and a placed database gets the
+placement estimate. The parasitics are loaded once before the SDC, since the
+SDC measures the clock arrival, and once after it, because the SDC's
+``set_load`` is only timed right after they are loaded again.
+
+The table gives the worst setup slack at the slow corner and the worst hold
+slack at the slow and fast corners, each with its start and end point. The
+check fails when reading the SDC raises or prints an error, when the grade's
+derates were not set, or when a corner has no path. It does not fail on
+negative slack. Whether the level meets timing is judged by ``signoff``, and
+this figure is only the one that the requirements ask us to report.
+
+Results
+-------
+
+The partition's figures come first. All of them rest on the bank's typical-only
+Liberty view at both corners, so the slack figures are estimates.
+
+SLVT share, ``scripts/layout_checks.sh --only vt_share tcm_part ODB``:
+
+============  ======  ==========  ===========  =====
+Database      Cells   SLVT cells  SLVT share   Area
+============  ======  ==========  ===========  =====
+3_place.odb   25,216  3,802       15.1%        13.1%
+4_cts.odb     29,676  3,845       13.0%        11.9%
+============  ======  ==========  ===========  =====
+
+On ``4_cts.odb``, LVT cells are 38.4% of the count and RVT cells 48.7%, and
+8 banks and 1,200 tap cells were left out.
+
+Derated worst slack, ``scripts/layout_checks.sh --only derated_slack
+tcm_part ODB``, with the placement estimate of parasitics:
+
+============  =====  ======  ========  ==========================================================================================
+Database      Check  Corner  Slack ps  Worst path
+============  =====  ======  ========  ==========================================================================================
+3_place.odb   setup  slow    -5.7      ``row_r[146]$_DFF_P_/QN`` to ``scan_out[7]``
+3_place.odb   hold   slow    -1.4      ``scan_in[6]`` to ``row_r[302]$_DFF_P_/SI``
+3_place.odb   hold   fast    -6.9      ``scan_in[6]`` to ``row_r[302]$_DFF_P_/SI``
+4_cts.odb     setup  slow    -6.1      ``rst_n`` to ``u_crossbar.read_select[125]$_SDFF_PN0_/D``
+4_cts.odb     hold   slow    28.1      ``u_lane_select.po_data[1004]$_DFF_P_/QN`` to ``u_lane_select.po_data[1000]$_DFF_P_/SI``
+4_cts.odb     hold   fast    -16.1     ``wdata_r[259]$_DFF_P_/QN`` to ``g_bank[7].u_bank.u_ram/wd_in[3]``
+============  =====  ======  ========  ==========================================================================================
+
+The placed database is timed with ideal clocks and the CTS database with the
+built tree. The derates were 1.1235 late on cells, 1.05 late on nets and
+0.95 early. The hold miss at the fast corner on the CTS database is left
+after the flow's own hold repair, which also reported that it could not
+repair every hold check within its margin.
+
+The clock wire length has not yet been measured on the partition, because
+its global route has not yet finished without congestion. On ``4_cts.odb``
+the check found 165 clock nets, 30 above the leaf level and 135 leaf, with
+2,526 register clock pins, 8 bank clock pins and 112 dummy loads, and it
+failed as it should, because none of the nets is routed yet.
+
+At the top we have so far only a placed database that has been resized but
+not yet legalized, ``3_4_place_resized.odb``, run with
+``scripts/layout_checks.sh tcm_top ODB``. Its figures rest on the
+partition's abstract as well as on the banks' typical views.
+
+=================  ========================================================
+Figure             Result
+=================  ========================================================
+SLVT share         6,127 of 120,461 cells (5.1%), 3.7% of the area
+Setup, slow        -647.4 ps, ``scan_in[8]`` to ``u_part_ne/scan_in[0]``
+Hold, slow         11.7 ps, ``rq_v1_offset[196]`` to its request register
+Hold, fast         -0.0 ps, on the same path
+Clock layers       failed, 15 clock nets, none routed, none above the leaf
+=================  ========================================================
+
+The worst setup path at the top runs from a scan input port to a
+partition's scan input, with ideal clocks and before any repair.
+
+Bad inputs
+----------
+
+Each check was run once on an input that it must reject.
+
+SLVT limit below the measured share, on ``4_cts.odb``::
+
+    CHECK_SLVT_LIMIT=10 CHECK_OUT=build/checks2/bad/slvt_limit \
+        scripts/layout_checks.sh --only vt_share tcm_part \
+        build/flow/tcm_part/results/asap7/tcm_part/base/4_cts.odb
+
+::
+
+    SLVT share 13.0% of cells, limit 10.0%
+    FAIL  SLVT share 13.0% is over the limit of 10.0%
+    vt_share: FAIL
+
+A clock database without routing, ``4_cts.odb``, run as in the results::
+
+    FAIL  165 clock nets have no routing, first clk clknet_leaf_36_clk ...
+    clock_layers: FAIL
+
+An SDC that names the clock port wrongly, in a copy of the constraints and
+the grade set-up::
+
+    mkdir -p build/checks2/bad/sdc_root/flow
+    cp -r constraints build/checks2/bad/sdc_root/
+    cp flow/grade.tcl build/checks2/bad/sdc_root/flow/
+    sed -i 's/\[get_ports clk\]/[get_ports clock]/' \
+        build/checks2/bad/sdc_root/constraints/tcm_part.sdc
+    TCM_ROOT=build/checks2/bad/sdc_root CHECK_OUT=build/checks2/bad/sdc_error \
+        scripts/layout_checks.sh --only derated_slack tcm_part \
+        build/flow/tcm_part/results/asap7/tcm_part/base/4_cts.odb
+
+::
+
+    [WARNING STA-0366] port 'clock' not found.
+    FAIL  reading .../constraints/tcm_part_func.sdc stopped: clk is a virtual clock and reaches no register
+    FAIL  no setup path found at the slow corner
+    derated_slack: FAIL
+
+In each case the driver ended with ``layout_checks: FAIL`` and exit status 1.
+
+Two bad inputs of the clock check need a routed database and wait for the
+partition's route: the planned layers given as ``CHECK_CLOCK_LAYERS=M6``,
+which leaves M5 out, and a copy of the database in which one clock net has
+lost its routing. ``tests/cases/clock_wire_removed.tcl`` makes that copy::
+
+    BREAK_DB=build/flow/tcm_part/results/asap7/tcm_part/base/6_final.odb \
+    BREAK_OUT=build/checks2/bad/clock_wire_removed.odb \
+        openroad -no_init -exit tests/cases/clock_wire_removed.tcl
+    CHECK_OUT=build/checks2/bad/clock_wire_removed \
+        scripts/layout_checks.sh --only clock_layers tcm_part \
+        build/checks2/bad/clock_wire_removed.odb
+
+On a small routed design outside the project both made the check fail, once
+with two nets over their allowance and once with one net without routing.
+
+What is not checked
+-------------------
+
+Neither level has a routed database yet, so the clock check has not
+measured a single length in the project, and the slack has not been taken
+from a SPEF or from extraction. The clock check does not
+look at the direction of each run, only at its layer. The slack is taken in
+functional mode only, and the shift mode is left to ``signoff``.
