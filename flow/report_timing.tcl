@@ -3,7 +3,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(TCM_STAGE)
-load_design $stage.odb $stage.sdc
+# Intermediate stages have no SDC of their own: TCM_SDC_STAGE names one.
+set sdc_stage [expr {[info exists ::env(TCM_SDC_STAGE)] ? $::env(TCM_SDC_STAGE) : $stage}]
+load_design $stage.odb $sdc_stage.sdc
 estimate_parasitics -placement
 
 set report $::env(REPORTS_DIR)/${stage}_timing.txt

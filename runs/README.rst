@@ -6,24 +6,36 @@ with the grade's derates unless noted, from placement parasitics with ideal
 clocks. Hold is at FF. Overflow is global-route overflow. DRC is the router's
 marker count. Areas are cell areas without macros.
 
-=  =================================  =========  ======  ==========  =======  =========  ===  ========  ========
-#  Run                                Stage      WNS ps  TNS ps      Hold ps  Overflow   DRC  Area um2  Cells
-=  =================================  =========  ======  ==========  =======  =========  ===  ========  ========
-1  ``tcm_part`` first synthesis, B 8  synthesis  n/a     n/a         n/a      n/a        n/a  2,677     20,630
-2  ``tcm_top`` first synthesis, B 8   synthesis  n/a     n/a         n/a      n/a        n/a  n/a       89,089
-3  ``tcm_top`` with clock gates       synthesis  n/a     n/a         n/a      n/a        n/a  11,380    66,094
-4  ``tcm_part`` placement             placement  -5.7    -5.7        -6.9     n/a        n/a  2,937     25,216
-5  ``tcm_top`` first placement        global     -391    n/a         n/a      48% tiles  n/a  n/a       ~114,000
-6  ``tcm_top`` second, resized        resize     -356.8  -103,763    -0.2     39% tiles  n/a  70,994*   ~128,000
-7  ``tcm_top`` second, legalized      placement  -747.9  -1,539,820  -0.4     n/a        n/a  n/a       111,401
-=  =================================  =========  ======  ==========  =======  =========  ===  ========  ========
+==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
+#   Run                                Stage      WNS ps  TNS ps      Hold ps  Overflow   DRC     Area um2  Cells
+==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
+1   ``tcm_part`` first synthesis, B 8  synthesis  n/a     n/a         n/a      n/a        n/a     2,677     20,630
+2   ``tcm_top`` first synthesis, B 8   synthesis  n/a     n/a         n/a      n/a        n/a     n/a       89,089
+3   ``tcm_top`` with clock gates       synthesis  n/a     n/a         n/a      n/a        n/a     11,380    66,094
+4   ``tcm_part`` placement             placement  -5.7    -5.7        -6.9     n/a        n/a     2,937     25,216
+5   ``tcm_top`` first placement        global     -391    n/a         n/a      48% tiles  n/a     n/a       ~114,000
+6   ``tcm_top`` second, resized        resize     -356.8  -103,763    -0.2     39% tiles  n/a     70,994*   ~128,000
+7   ``tcm_top`` second, legalized      placement  -747.9  -1,539,820  -0.4     n/a        n/a     n/a       111,401
+8   ``tcm_top`` split merge, copies    synthesis  n/a     n/a         n/a      n/a        n/a     38,702*   78,407
+9   ``tcm_part`` tree, bank on leaf    cts        -0.6    n/a         -64.8    n/a        n/a     n/a       31,214
+10  ``tcm_part`` tree, bank buffers    cts        -9.8    n/a         +6.1     n/a        n/a     n/a       ~31,000
+11  ``tcm_part`` global route, 10%     groute     n/a     n/a         n/a      0          n/a     n/a       ~31,000
+12  ``tcm_part`` detailed route        droute     n/a     n/a         n/a      n/a        24,727  n/a       ~31,000
+13  ``tcm_top`` fourth placement       resize     n/a     n/a         n/a      n/a        n/a     n/a       ~131,000
+14  ``tcm_top`` fifth placement        resize     -647.4  -5,971,064  -0.0     n/a        n/a     n/a       129,069
+==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
 the end of the session (at iteration 5, at least 20,000 congested gcells, 90%
-of them over the partitions). Overflow in rows 5 and 6 is the global placer's routability estimate, not a
-global route. The area marked * includes the macros. Cell counts marked ~ are
+of them over the partitions). Row 12's detailed route had not converged when
+it was recorded (violations after its second pass), and row 14's legalization
+failed on 589 buffers. Rows 9 and 10 are the flow's own figures after the
+post-tree repair, with placement parasitics. Overflow in rows 5 and 6 is the
+global placer's routability estimate, not a global route. The areas marked *
+include the macros (row 8 is Yosys's chip area). Cell counts marked ~ are
 estimates from synthesis plus the buffers the log reports.
 
 Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
 placement* (row 4), *Other bank counts*, and *Top placement and global route*
-(rows 5 onwards).
+(rows 5 to 7), *Partition clock tree and route* (rows 9 to 12), and *Top
+placement with the split merge* (rows 8, 13 and 14).

@@ -11,14 +11,17 @@ load data ten ready cycles later. Vector data lives in 32 banks
 pipeline, four scalar banks, a 128-bit DMA write port and a register port on
 its own clock.
 
-![Top after global placement](runs/pictures/tcm_top_place.png)
+![Top after resize, fifth placement](runs/pictures/tcm_top_resized.png)
 
-**Status: not signed off.** Both levels are synthesized at full size and
-placed. The top's placement is legal only with a 250 um displacement limit and
-is far from clean (see `runs/04_top_placement.rst`). Clock trees, routing and
-GDS have not been run, so no full `signoff run` exists. The table below says
-which run gave each figure; all figures come from commit history up to the
-README's own commit.
+**Status: not signed off.** Both levels are synthesized at full size. The
+partition has its clock tree and a global route without overflow, but its
+detailed route did not converge (`runs/06_partition_tree_and_route.rst`). The
+top has split its merge into the side strips and has per-partition request
+registers, and its global placement now keeps clear of the partitions, but the
+resizer's buffers still land over them and legalization failed
+(`runs/07_top_split_placement.rst`). No level has a GDS, so no full
+`signoff run` exists. The table below says which run gave each figure; all
+figures come from commits up to the README's own.
 
 ## Targets
 
@@ -29,15 +32,20 @@ README's own commit.
 | Bench runs on the RTL | all pass | 9 of 9 at B = 8, 8 of 8 short runs at B = 6 and 10 | signoff bench, `make banks-check` |
 | Mutants | 26 of 30, 14 of 20 control | passed at both levels; survivors listed in `runs/05_mutants.rst` | signoff mutants |
 | Setup at SS with derates, partition placed | no worse than -47 ps | -5.7 ps (a scan output), +26.6 ps functional | `runs/02_partition_placement.rst` |
-| Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG -6.5, MX -9.8, RC +29.6, MG +34.4 ps after resize | `runs/04_top_placement.rst` |
-| Setup at SS with derates, top whole | no worse than -47 ps | -356.8 ps after resize (test_mode and hash-mode paths, since fixed, not re-placed) | `runs/04_top_placement.rst` |
-| Top cells at synthesis | 51,000 logic cells (1.5 x 34,000) | 61,157, open | signoff size, `runs/01_first_synthesis.rst` |
+| Setup and hold, partition after the tree | no worse than -47 ps, hold met | setup -9.8 ps, hold +6.1 ps (flow figures, placement parasitics); -16.1 ps hold at a bank input by `scripts/derated_slack.tcl` | `runs/06_partition_tree_and_route.rst` |
+| Partition detailed route | no violations | not converged, 24,727 after the second pass | `runs/06_partition_tree_and_route.rst` |
+| Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG -84.1, MX -72.2, RC +27.5, GR -106.9 ps after resize, before repair (fifth placement) | `runs/07_top_split_placement.rst` |
+| Setup at SS with derates, top whole | no worse than -47 ps | -647.4 ps after resize (scan pass-through), MG -391.7, LD -590.1; legalization failed | `runs/07_top_split_placement.rst` |
+| Top cells at synthesis | 51,000 logic cells (1.5 x 34,000) | 73,304 after the split merge (78,399 in all), open | signoff size (`--only size` on the fifth placement's netlist) |
 | Partition cells at synthesis | 72,000 logic cells (1.5 x 48,000) | 17,098 | signoff size |
-| SLVT share per level | at most 35% | partition 28.3%, top 12.0% at first synthesis | `runs/01_first_synthesis.rst` |
-| Insertion delay, skew | 595 ps, 100 ps | not built yet | |
+| SLVT share per level | at most 35% | partition 13.0% after the tree, top 5.1% after resize | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
+| Line and branch coverage | at least 90% | 100% and 100% at both levels | signoff coverage, `doc/coverage.rst` |
+| Control outputs after reset | none unknown | none unknown | `scripts/reset_x_check.sh`, `doc/checks.rst` |
+| Scan chains shift | every chain | 8 of 8 partition chains (placed and after the tree), 88 of 88 top chains (global placement) | `scripts/scan_shift.sh`, `doc/checks.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | partition tree built, not measured flat; top tree not built | |
 | Static IR drop (partition 0.5%, top 2.0%) | 2.5% per rail | not run yet | |
-| Clock nets above leaf level | M5/M6 partition, M6/M7 top | not built yet | |
-| Top global route | no overflow | overflows; of the first 20,000 congested gcells 90% lie over the partitions, 2% in the band | `runs/04_top_placement.rst` |
+| Clock nets above leaf level | M5/M6 partition, M6/M7 top | not measured, nothing routed | `scripts/layout_checks.sh` |
+| Top global route | no overflow | not run on the new placement; the last one overflowed, 90% of it over the partitions | `runs/04_top_placement.rst` |
 
 ## Running it
 
@@ -54,6 +62,9 @@ the project's sign-off. Only `SIGNOFF PASS` is signed off.
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
 | `make tcm_part-place`, `make tcm_top-place` | the flow of one level through placement; stages rebuild when the content of their inputs changes |
 | `signoff run signoff/tcm_top.toml` | the full sign-off of a level, once it is routed |
+| `make tcm_part-final` | the partition through clock tree, route and GDS |
+| `scripts/reset_x_check.sh`, `scripts/scan_shift.sh LEVEL DB [PART_DB]` | the four-state reset check and the scan shift simulation (`doc/checks.rst`) |
+| `scripts/layout_checks.sh LEVEL DB` | SLVT share, clock wire length by layer and derated slack (`doc/layout_checks.rst`) |
 
 `build/` is scratch and never committed. Point it at a cache folder by hand
 (`ln -s /var/cache/copperhead/build build`) to keep results across checkouts.
@@ -68,12 +79,16 @@ the project's sign-off. Only `SIGNOFF PASS` is signed off.
 | `doc/design_review.rst` | the review findings, their fixes and the runs that cover them |
 | `doc/models.rst` | the protocol models and what they found |
 | `doc/testbench.rst` | the testbench runs |
+| `doc/coverage.rst` | what the coverage check counts and what it found |
+| `doc/checks.rst`, `doc/layout_checks.rst` | the project's own checks, their bad inputs and results |
 | `runs/` | one record per run that decided something, with the run table |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. The main ones are the
-top's size (its register count), the flow after placement (clock trees,
-routing, GDS, hand-off views), and the project's own scripts that need a
-routed design (scan shift simulation, four-state reset check, flat timing,
-clock insertion and skew, combined IR drop).
+top's size (its register count, now with four request copies), the top's
+placement (resizer buffers over the partitions, the scan pass-through and
+`scan_en` paths, the error record path in LD), the partition's detailed route,
+and everything after it: GDS, hand-off views from a routed partition, full
+sign-off runs, flat timing, insertion and skew, combined IR drop. RTL is not
+frozen.
