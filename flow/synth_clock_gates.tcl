@@ -16,8 +16,8 @@ set gate "clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size
 set script [string map [list $marker "$gate$marker"] $script]
 
 # Register copies
-# The top gives each partition its own copy of the request registers (the
-# copy_ names). Yosys would merge them as equal flops, so they are marked keep
+# The top gives each partition its own copy of the request registers, and
+# each column merge its own pass control (the copy_ names). Yosys would merge them as equal flops, so they are marked keep
 # before the first optimization. Tcl has a proc of its own, so the pass is
 # called as "yosys proc". A level that sets TCM_REGISTER_COPIES must have
 # some copies, or their names have changed.

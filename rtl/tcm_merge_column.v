@@ -30,24 +30,25 @@ module tcm_merge_column (
 
     // pass delay to the PO registers
     // Each column keeps its own copy, so that its 1,156 register enables and
-    // masks come from beside it. The reset value is a completed empty pass,
-    // as in the band's copy.
+    // masks come from beside it. The copy_ name makes synthesis keep the two
+    // columns' copies apart, which it would otherwise merge as equal flops.
+    // The reset value is a completed empty pass, as in the band's copy.
     localparam [4:0] EMPTY_PASS = 5'b10000;
 
-    reg [3*5-1:0] control_delay;
+    reg [3*5-1:0] copy_control_delay;
 
     always @(posedge clk) begin
         if (core_reset)
-            control_delay <= {3{EMPTY_PASS}};
+            copy_control_delay <= {3{EMPTY_PASS}};
         else
-            control_delay <= {control_delay[2*5-1:0], pass_first, pass_v0_load, pass_v0_odd, pass_v1_load, pass_v1_odd};
+            copy_control_delay <= {copy_control_delay[2*5-1:0], pass_first, pass_v0_load, pass_v0_odd, pass_v1_load, pass_v1_odd};
     end
 
-    wire first = control_delay[2*5+4];
-    wire slot0_load = control_delay[2*5+3];
-    wire slot0_odd = control_delay[2*5+2];
-    wire slot1_load = control_delay[2*5+1];
-    wire slot1_odd = control_delay[2*5];
+    wire first = copy_control_delay[2*5+4];
+    wire slot0_load = copy_control_delay[2*5+3];
+    wire slot0_odd = copy_control_delay[2*5+2];
+    wire slot1_load = copy_control_delay[2*5+1];
+    wire slot1_odd = copy_control_delay[2*5];
 
     // halfword masks
     // Lanes 0-16 are slot 1 and lanes 17-33 slot 0. An odd load drops the low
