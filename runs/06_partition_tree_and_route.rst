@@ -78,8 +78,8 @@ Detailed route
 --------------
 
 The detailed router (4 threads) did not converge. Its first pass ended with
-37,846 violations and its second, after 34 minutes, with 24,727, and the third
-was still near 23,600 when this record was written::
+37,846 violations, its second, after 34 minutes, with 24,727, and its third
+with 23,477, so we stopped it::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
     CutSpcTbl            0      0      0      0    954      0    636      0

@@ -20,7 +20,7 @@ marker count. Areas are cell areas without macros.
 9   ``tcm_part`` tree, bank on leaf    cts        -0.6    n/a         -64.8    n/a        n/a     n/a       31,214
 10  ``tcm_part`` tree, bank buffers    cts        -9.8    n/a         +6.1     n/a        n/a     n/a       ~31,000
 11  ``tcm_part`` global route, 10%     groute     n/a     n/a         n/a      0          n/a     n/a       ~31,000
-12  ``tcm_part`` detailed route        droute     n/a     n/a         n/a      n/a        24,727  n/a       ~31,000
+12  ``tcm_part`` detailed route        droute     n/a     n/a         n/a      n/a        23,477  n/a       ~31,000
 13  ``tcm_top`` fourth placement       resize     n/a     n/a         n/a      n/a        n/a     n/a       ~131,000
 14  ``tcm_top`` fifth placement        resize     -647.4  -5,971,064  -0.0     n/a        n/a     n/a       129,069
 ==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
@@ -28,7 +28,7 @@ marker count. Areas are cell areas without macros.
 Row 7's global route overflowed and was still in its extra iterations at
 the end of the session (at iteration 5, at least 20,000 congested gcells, 90%
 of them over the partitions). Row 12's detailed route had not converged when
-it was recorded (violations after its second pass), and row 14's legalization
+it was recorded (violations after its third pass, when it was stopped), and row 14's legalization
 failed on 589 buffers. Rows 9 and 10 are the flow's own figures after the
 post-tree repair, with placement parasitics. Overflow in rows 5 and 6 is the
 global placer's routability estimate, not a global route. The areas marked *

@@ -33,7 +33,7 @@ figures come from commits up to the README's own.
 | Mutants | 26 of 30, 14 of 20 control | passed at both levels; survivors listed in `runs/05_mutants.rst` | signoff mutants |
 | Setup at SS with derates, partition placed | no worse than -47 ps | -5.7 ps (a scan output), +26.6 ps functional | `runs/02_partition_placement.rst` |
 | Setup and hold, partition after the tree | no worse than -47 ps, hold met | setup -9.8 ps, hold +6.1 ps (flow figures, placement parasitics); -16.1 ps hold at a bank input by `scripts/derated_slack.tcl` | `runs/06_partition_tree_and_route.rst` |
-| Partition detailed route | no violations | not converged, 24,727 after the second pass | `runs/06_partition_tree_and_route.rst` |
+| Partition detailed route | no violations | not converged, 23,477 after the third pass | `runs/06_partition_tree_and_route.rst` |
 | Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG -84.1, MX -72.2, RC +27.5, GR -106.9 ps after resize, before repair (fifth placement) | `runs/07_top_split_placement.rst` |
 | Setup at SS with derates, top whole | no worse than -47 ps | -647.4 ps after resize (scan pass-through), MG -391.7, LD -590.1; legalization failed | `runs/07_top_split_placement.rst` |
 | Top cells at synthesis | 51,000 logic cells (1.5 x 34,000) | 73,304 after the split merge (78,399 in all), open | signoff size (`--only size` on the fifth placement's netlist) |
