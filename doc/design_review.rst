@@ -252,3 +252,19 @@ Found during implementation
        that the model needs.
      - ``tcm_messages.m``, ``+test=reset_cold`` (minimum lengths)
 
+   * - D6
+     - One set of GR request registers drove all four partitions and one
+       four-way merge sat in the band, so the lane sets and requests crossed
+       the partitions and the top's placements were buried in repair buffers.
+     - serious
+     - One request copy per partition, a column merge in each side strip, and
+       the south row's requests unbuffered on M7 with their registers fixed
+       in the band. Synthesis keeps the copies (``copy_`` names), since it
+       merges equal flops.
+     - ``runs/07_top_split_placement.rst`` (legalization still fails, open)
+   * - D7
+     - Banks hung on the register tree's leaf nets were clocked 130 ps after
+       the flops, and hold failed at their inputs by 65 ps.
+     - serious
+     - Each bank gets its own clock buffer, fed like the nearest leaf buffer.
+     - ``runs/06_partition_tree_and_route.rst``
