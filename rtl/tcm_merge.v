@@ -135,31 +135,58 @@ module tcm_merge #(
     assign v0_error = complete & (|lane_failed[33:17]);
 
     // lowest failing lane
-    // A binary tree over 64 leaves in heap order, lane i at leaf 64+i. Each
-    // node keeps the record of its lower child when that child found an error.
-    wire [127:1] tree_found;
-    wire [128*RECORD_BITS-1:RECORD_BITS] tree_record;
+    // A lane is chosen when it failed and no lower lane did. The lower lanes'
+    // failures are a prefix OR of log depth, and the chosen lane's record is
+    // an AND-OR over the lanes. A tree of 2:1 muxes put six selects in series
+    // behind the wires from the strips and missed the cycle by 590 ps.
+    wire [7*34-1:0] lower_failed;
+    wire [33:0] lane_chosen;
+    wire [34*RECORD_BITS-1:0] chosen_record;
+    wire [7*34*RECORD_BITS-1:0] record_sum;
+    genvar level;
+
+    assign lower_failed[0 +: 34] = {lane_failed[32:0], 1'b0};
 
     generate
-        for (lane = 0; lane < 64; lane = lane + 1) begin : g_leaf
-            if (lane < 34) begin : g_used
-                assign tree_found[64+lane] = lane_failed[lane];
-                assign tree_record[(64+lane)*RECORD_BITS +: RECORD_BITS] = {lane_part[lane*2 +: 2], lane_local[lane*LOCAL_BITS +: LOCAL_BITS], lane_row[lane*8 +: 8]};
-            end else begin : g_unused
-                assign tree_found[64+lane] = 1'b0;
-                assign tree_record[(64+lane)*RECORD_BITS +: RECORD_BITS] = {RECORD_BITS{1'b0}};
+        for (level = 0; level < 6; level = level + 1) begin : g_prefix
+            for (lane = 0; lane < 34; lane = lane + 1) begin : g_lane
+                if (lane >= (1 << level)) begin : g_join
+                    assign lower_failed[(level+1)*34+lane] = lower_failed[level*34+lane] | lower_failed[level*34+lane-(1<<level)];
+                end else begin : g_pass
+                    assign lower_failed[(level+1)*34+lane] = lower_failed[level*34+lane];
+                end
             end
         end
 
-        for (node = 1; node < 64; node = node + 1) begin : g_node
-            assign tree_found[node] = tree_found[2*node] | tree_found[2*node+1];
-            assign tree_record[node*RECORD_BITS +: RECORD_BITS] = tree_found[2*node] ? tree_record[2*node*RECORD_BITS +: RECORD_BITS] : tree_record[(2*node+1)*RECORD_BITS +: RECORD_BITS];
+        for (lane = 0; lane < 34; lane = lane + 1) begin : g_chosen
+            assign lane_chosen[lane] = lane_failed[lane] & ~lower_failed[6*34+lane];
+            assign chosen_record[lane*RECORD_BITS +: RECORD_BITS] = {RECORD_BITS{lane_chosen[lane]}} & {lane_part[lane*2 +: 2], lane_local[lane*LOCAL_BITS +: LOCAL_BITS], lane_row[lane*8 +: 8]};
         end
     endgenerate
 
-    assign error_found = complete & tree_found[1];
-    assign error_part = tree_record[RECORD_BITS+LOCAL_BITS+8 +: 2];
-    assign error_local = tree_record[RECORD_BITS+8 +: LOCAL_BITS];
-    assign error_row = tree_record[RECORD_BITS +: 8];
+    // record OR tree
+    // Level k holds ceil(34 / 2^k) partial sums in its low entries.
+    assign record_sum[0 +: 34*RECORD_BITS] = chosen_record;
+
+    generate
+        for (level = 0; level < 6; level = level + 1) begin : g_sum
+            for (node = 0; node < 34; node = node + 1) begin : g_node
+                if (2 * node + 1 < ((34 + (1 << level) - 1) >> level)) begin : g_pair
+                    assign record_sum[((level+1)*34+node)*RECORD_BITS +: RECORD_BITS] = record_sum[(level*34+2*node)*RECORD_BITS +: RECORD_BITS] | record_sum[(level*34+2*node+1)*RECORD_BITS +: RECORD_BITS];
+                end else if (2 * node < ((34 + (1 << level) - 1) >> level)) begin : g_single
+                    assign record_sum[((level+1)*34+node)*RECORD_BITS +: RECORD_BITS] = record_sum[(level*34+2*node)*RECORD_BITS +: RECORD_BITS];
+                end else begin : g_empty
+                    assign record_sum[((level+1)*34+node)*RECORD_BITS +: RECORD_BITS] = {RECORD_BITS{1'b0}};
+                end
+            end
+        end
+    endgenerate
+
+    wire [RECORD_BITS-1:0] error_record = record_sum[6*34*RECORD_BITS +: RECORD_BITS];
+
+    assign error_found = complete & (|lane_failed);
+    assign error_part = error_record[LOCAL_BITS+8 +: 2];
+    assign error_local = error_record[8 +: LOCAL_BITS];
+    assign error_row = error_record[0 +: 8];
 
 endmodule
