@@ -45,7 +45,7 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TCM_FLOW)/tcm_part/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.48
 export PRE_GLOBAL_PLACE_TCL = $(TCM_FLOW)/tcm_part/registers.tcl
 export PRE_DETAIL_PLACE_TCL = $(TCM_FLOW)/tcm_part/release.tcl
 export TCM_OUTPUT_STRIP = 14
