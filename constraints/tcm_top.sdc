@@ -98,12 +98,34 @@ set_input_delay {*}$core -min 0 $test_inputs
 
 if {$mode eq "flow"} {
     # The flow leaves scan_en and test_mode free, so they also reach the
-    # register-port flops, which have no common period with clk. Both hold
-    # still through a scan load, so they are bounded to one core cycle there.
-    set_max_delay -ignore_clock_latency $core_period -from $test_inputs -to [get_clocks clk_rp]
+    # register-port flops, which have no common period with clk. Both only
+    # change around a scan load, which shifts at 10 ns, so they are bounded
+    # to ten core cycles there, as the scan paths below.
+    set_max_delay -ignore_clock_latency [expr {10 * $core_period}] -from $test_inputs -to [get_clocks clk_rp]
 
     # Static test controls need no hold check at the register-port flops.
     set_false_path -hold -from $test_inputs -to [get_clocks clk_rp]
+
+    # Scan paths get ten core cycles here. They only move in shift mode, where
+    # sign-off times them at its 10 ns clock, and in functional mode scan_en
+    # is held at 0, which turns the scan flops' SI checks off. Timed at 943 ps,
+    # the partitions' pass-through chains and the scan_en tree pulled their
+    # cells across the die. Hold stays at the same edge.
+    set scan_paths [concat [get_ports scan_en] $core_scan_in]
+    set_multicycle_path -setup 10 -from $scan_paths
+    set_multicycle_path -hold 9 -from $scan_paths
+    set_multicycle_path -setup 10 -to $core_scan_out
+    set_multicycle_path -hold 9 -to $core_scan_out
+
+    # The same holds within the chains, from each scan flop to the next one's
+    # SI pin. Stitching links neighbours, but a chain still crosses the band
+    # where it moves from one strip to the other. Hold stays at the same edge,
+    # so the flow still repairs hold on every shift path.
+    set scan_pins [get_pins -quiet */SI]
+    if {[llength $scan_pins] > 0} {
+        set_multicycle_path -setup 10 -to $scan_pins
+        set_multicycle_path -hold 9 -to $scan_pins
+    }
 }
 
 # Register port crossings

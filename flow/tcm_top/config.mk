@@ -55,6 +55,9 @@ export MACRO_PLACEMENT_TCL = $(TCM_FLOW)/tcm_top/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 2
+# The placement stages lose the floorplan's variables, so release.tcl reads
+# the row halo from here.
+export TCM_ROW_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export PDN_TCL = $(TCM_FLOW)/tcm_top/pdn.tcl
 
 # Placement

@@ -11,3 +11,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 utl::info FLW 926 "Request registers released: $released cells"
+
+# Cells off the keep-outs, before legalization
+source $::env(TCM_FLOW)/tcm_top/keepouts.tcl
