@@ -4,6 +4,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source $::env(FASTROUTE_TCL)
 
+# The level's own route settings, as its global route stage reads them
+set route_settings $::env(TCM_FLOW)/$::env(DESIGN_NAME)/route.tcl
+if {[file exists $route_settings]} {
+    source $route_settings
+}
+
 pin_access
 global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_iter_step 5 \
     -congestion_report_file $::env(REPORTS_DIR)/early_route_congestion.rpt

@@ -65,8 +65,8 @@ export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TCM_FLOW)/tcm_top/requests.tcl
 export POST_GLOBAL_PLACE_TCL = $(TCM_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(TCM_FLOW)/tcm_top/release.tcl
-# Repair still puts buffers on the long nets over the partitions, up to half a
-# partition from the nearest free row. The limit is in microns, x and y.
+# release.tcl moves repair buffers off the partitions first, so no cell
+# travels far. The limit is in microns, x and y.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {70 70}
 export TCM_SCAN_DOMAINS = clk 33 87 clk_rp 32 32
 export TCM_SCAN_LENGTH = 400
