@@ -135,7 +135,10 @@ Budgets
      - RC works out each lane's pass, GR compares with a counter, and the
        hold is a register known one cycle ahead.
      - placed timing of the scheduler stages at SS, record *Top placement and
-       global route* (AG -12.4, MX -6.1, RC +30.7 ps after legalization)
+       global route* (AG -12.4, MX -6.1, RC +30.7 ps after legalization), and
+       the sixth placement in *Partition crossbar comb, legal top placement
+       and the top's global route* (AG -12.0, MX -22.2, RC +43.0, GR -22.2 ps
+       before repair)
    * - B2
      - The top holds far more than the 17,000 cells estimated.
      - serious
@@ -148,7 +151,12 @@ Budgets
      - A band of about 70 um, scalar banks at its ends, and a global route of
        the top before the outline is frozen.
      - record *Top placement and global route*: the route overflows, 90%
-       of it over the partitions and 2% in the band. Open.
+       of it over the partitions and 2% in the band. On the first legal
+       placement (*Partition crossbar comb, legal top placement and the top's
+       global route*) the band's centre-line crossings use 38 to 66% of M2,
+       M4 and M6, but the route overflows over the north partitions, where
+       the south row's requests go onto blocked layers. Open, outline not
+       frozen.
    * - B4
      - The IR-drop split gave the top less than a point-fed grid drops.
      - minor

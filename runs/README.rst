@@ -23,6 +23,14 @@ marker count. Areas are cell areas without macros.
 12  ``tcm_part`` detailed route        droute     n/a     n/a         n/a      n/a        23,477  n/a       ~31,000
 13  ``tcm_top`` fourth placement       resize     n/a     n/a         n/a      n/a        n/a     n/a       ~131,000
 14  ``tcm_top`` fifth placement        resize     -647.4  -5,971,064  -0.0     n/a        n/a     n/a       129,069
+15  ``tcm_part`` comb, density 0.55    groute     n/a     n/a         n/a      132        n/a     n/a       ~31,000
+16  ``tcm_part`` comb, density 0.48    placement  -1.7    -1.7        -5.4     0          n/a     3,474*    ~31,000
+17  ``tcm_part`` route probe           droute     n/a     n/a         n/a      0          11,510  n/a       ~31,000
+18  ``tcm_top`` sixth placement        placement  -402.8  -24,278     -0.2     n/a        n/a     n/a       ~113,000
+19  ``tcm_top`` sixth, repaired        placement  -90.2   -262        n/a      n/a        n/a     n/a       ~113,000
+20  ``tcm_top`` global route, sixth    groute     n/a     n/a         n/a      235,797    n/a     n/a       ~113,000
+21  ``tcm_top`` route, M7 at 10%       groute     n/a     n/a         n/a      206,406    n/a     n/a       ~113,000
+22  ``tcm_part`` detailed route        droute     n/a     n/a         n/a      0          831     n/a       ~31,000
 ==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
@@ -34,6 +42,13 @@ post-tree repair, with placement parasitics. Overflow in rows 5 and 6 is the
 global placer's routability estimate, not a global route. The areas marked *
 include the macros (row 8 is Yosys's chip area). Cell counts marked ~ are
 estimates from synthesis plus the buffers the log reports.
+
+Rows 15 to 20 and later are in *Partition crossbar comb, legal top placement
+and the top's global route*. Row 16's area marked * is the placed design
+area less the eight banks; row 17 stopped after two passes, row 19 is a scratch run of the placement
+repair on row 18's database with the scan SI pins relaxed; row 20's overflow
+is the router's total over all layers at the platform's 25% reserve. Row
+22's count is after pass 10 of a route still running.
 
 Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
 placement* (row 4), *Other bank counts*, and *Top placement and global route*

@@ -11,15 +11,15 @@ load data ten ready cycles later. Vector data lives in 32 banks
 pipeline, four scalar banks, a 128-bit DMA write port and a register port on
 its own clock.
 
-![Top after resize, fifth placement](runs/pictures/tcm_top_resized.png)
+![Top, sixth placement, legal](runs/pictures/tcm_top_place6.png)
 
 **Status: not signed off.** Both levels are synthesized at full size. The
-partition has its clock tree and a global route without overflow, but its
-detailed route did not converge (`runs/06_partition_tree_and_route.rst`). The
-top has split its merge into the side strips and has per-partition request
-registers, and its global placement now keeps clear of the partitions, but the
-resizer's buffers still land over them and legalization failed
-(`runs/07_top_split_placement.rst`). No level has a GDS, so no full
+partition is placed with a thinned crossbar under its north edge, its global
+route has no overflow, and its detailed route converges (831 violations after
+pass 10, still running when the figures were taken). The top has its first
+legal placement, but its placed timing misses the target and its global
+route overflows over the north partitions
+(`runs/08_crossbar_comb_and_top_legal.rst`). No level has a GDS, so no full
 `signoff run` exists. The table below says which run gave each figure; all
 figures come from commits up to the README's own.
 
@@ -31,11 +31,11 @@ figures come from commits up to the README's own.
 | Load latency, conflict-free | at most 10 cycles | 10 | testbench `+test=workload` |
 | Bench runs on the RTL | all pass | 9 of 9 at B = 8, 8 of 8 short runs at B = 6 and 10 | signoff bench, `make banks-check` |
 | Mutants | 26 of 30, 14 of 20 control | passed at both levels; survivors listed in `runs/05_mutants.rst` | signoff mutants |
-| Setup at SS with derates, partition placed | no worse than -47 ps | -5.7 ps (a scan output), +26.6 ps functional | `runs/02_partition_placement.rst` |
-| Setup and hold, partition after the tree | no worse than -47 ps, hold met | setup -9.8 ps, hold +6.1 ps (flow figures, placement parasitics); -16.1 ps hold at a bank input by `scripts/derated_slack.tcl` | `runs/06_partition_tree_and_route.rst` |
-| Partition detailed route | no violations | not converged, 23,477 after the third pass | `runs/06_partition_tree_and_route.rst` |
-| Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG -84.1, MX -72.2, RC +27.5, GR -106.9 ps after resize, before repair (fifth placement) | `runs/07_top_split_placement.rst` |
-| Setup at SS with derates, top whole | no worse than -47 ps | -647.4 ps after resize (scan pass-through), MG -391.7, LD -590.1; legalization failed | `runs/07_top_split_placement.rst` |
+| Setup at SS with derates, partition placed | no worse than -47 ps | -1.7 ps setup, -5.4 ps hold (density 0.48 with the comb) | `runs/08_crossbar_comb_and_top_legal.rst` |
+| Setup and hold, partition after the tree | no worse than -47 ps, hold met | setup +1.3 ps, hold -0.6 ps (flow figures, placement parasitics) | `runs/08_crossbar_comb_and_top_legal.rst` |
+| Partition detailed route | no violations | converging, 831 after pass 10, not finished | `runs/08_crossbar_comb_and_top_legal.rst` |
+| Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG -12.0, MX -22.2, RC +43.0, GR -22.2 ps placed, before repair (sixth placement) | `runs/08_crossbar_comb_and_top_legal.rst` |
+| Setup at SS with derates, top whole | no worse than -47 ps | -326.1 ps placed with the scan SI pins relaxed, -90.2 ps after a scratch repair (two MG endpoints, the rest -6.5 or better) | `runs/08_crossbar_comb_and_top_legal.rst` |
 | Top cells at synthesis | 51,000 logic cells (1.5 x 34,000) | 73,304 after the split merge (78,399 in all), open | signoff size (`--only size` on the fifth placement's netlist) |
 | Partition cells at synthesis | 72,000 logic cells (1.5 x 48,000) | 17,098 | signoff size |
 | SLVT share per level | at most 35% | partition 13.0% after the tree, top 5.1% after resize | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
@@ -45,7 +45,7 @@ figures come from commits up to the README's own.
 | Insertion delay, skew | 595 ps, 100 ps | partition tree built, not measured flat; top tree not built | |
 | Static IR drop (partition 0.5%, top 2.0%) | 2.5% per rail | not run yet | |
 | Clock nets above leaf level | M5/M6 partition, M6/M7 top | not measured, nothing routed | `scripts/layout_checks.sh` |
-| Top global route | no overflow | not run on the new placement; the last one overflowed, 90% of it over the partitions | `runs/04_top_placement.rst` |
+| Top global route | no overflow | overflow 235,797 (206,406 with 10% of M7 held back), nearly all over the north partitions on blocked layers; band centre line at 38 to 66% of its tracks | `runs/08_crossbar_comb_and_top_legal.rst` |
 
 ## Running it
 
@@ -87,8 +87,8 @@ the project's sign-off. Only `SIGNOFF PASS` is signed off.
 
 Every miss stands in `signoff/pending` with its figure. The main ones are the
 top's size (its register count, now with four request copies), the top's
-placement (resizer buffers over the partitions, the scan pass-through and
-`scan_en` paths, the error record path in LD), the partition's detailed route,
-and everything after it: GDS, hand-off views from a routed partition, full
-sign-off runs, flat timing, insertion and skew, combined IR drop. RTL is not
-frozen.
+placed timing (two MG endpoints whose register global placement put in the
+wrong strip, and a repair that is not yet in the flow), the top's global route
+over the north partitions, the partition's detailed route, and everything
+after it: GDS, hand-off views from a routed partition, full sign-off runs,
+flat timing, insertion and skew, combined IR drop. RTL is not frozen.
