@@ -11,12 +11,18 @@ Survivors
 =====  ======  ================================================  ==================================================
 Level  Number  Mutant                                            Why no run catches it
 =====  ======  ================================================  ==================================================
-top    10      ``tcm_pass.v:75``, bit 2 of one popcount partial  A directed gather run now drives 4 to 15 group
+top    5       ``tcm_merge_column.v:40``, the west column's      The west column then masks slot 0's edge
+               delayed ``v0_odd`` stuck at 1                     halfwords as for an odd load. Only parity results
+                                                                 are masked, and no run injects a parity error into
+                                                                 the low halfword of lane 0 or lane 16 of an even
+                                                                 slot 0 load served by NW or SW. A run that does is
+                                                                 open.
+top    11      ``tcm_pass.v:75``, bit 2 of one popcount partial  A directed gather run now drives 4 to 15 group
                sum stuck at 0                                    leaders ahead of the high lanes and catches the
                                                                  mutant on every lane and block tried by hand, but
                                                                  the instance that signoff draws still survives.
                                                                  Not yet found which lane it is.
-top    20      ``tcm_address.v:131``, AG's ``v0_store`` not      A stale store bit always sits next to no valid
+top    21      ``tcm_address.v:131``, AG's ``v0_store`` not      A stale store bit always sits next to no valid
                reset                                             lanes, since the stage only loads in ready cycles
                                                                  and a reset clears the valid bits. No port shows
                                                                  it, so this reset is redundant.
@@ -29,6 +35,9 @@ part   91      ``tcm_crossbar.v:75``, one bank's enable stuck    The bank then a
                at 1                                              power but changes no port.
 =====  ======  ================================================  ==================================================
 
-The earlier draw also left ``tcm_reset_sync.v:19`` (the test-mode bypass of
+The numbers are from the draw on the RTL with the prefix-OR error record
+(``--only mutants -j 8``, 746 s, both items passed), where survivors 10 and
+20 of the first draw came back as 11 and 21 and survivor 5 is new. The
+earlier draw also left ``tcm_reset_sync.v:19`` (the test-mode bypass of
 the core domain's copy of ``rst_rp_n``) alive. ``+test=reset_cold`` now ends
 with a test-mode sequence and catches it.

@@ -65,12 +65,12 @@ The flow's own detailed route (``make tcm_part-route``, 8 threads) on the
 same global route was still running when this record was written. Its
 violations after each pass:
 
-======  =======  =======  =======  =======  =======  =======
-Pass    0        1        2        3        4        5
-count   26,056   11,510   9,605    2,558    1,670    1,312
-Pass    6        7        8        9        10
-count   1,156    1,058    1,037    1,028    831
-======  =======  =======  =======  =======  =======  =======
+======  =======  =======  =======  =======  =======  =======  =======
+Pass    0        1        2        3        4        5        6
+count   26,056   11,510   9,605    2,558    1,670    1,312    1,156
+Pass    7        8        9        10       11       12
+count   1,058    1,037    1,028    831      564      467
+======  =======  =======  =======  =======  =======  =======  =======
 
 It converges now, where the last one levelled off above 23,000, but it had
 not reached zero, so there is still no routed partition.
@@ -203,8 +203,8 @@ the south row on the channel's M7 side.
 What failed or was not run
 --------------------------
 
-* No routed partition: its detailed route was at 831 violations after
-  pass 10 and still running. No GDS, no routed views, no full ``signoff
+* No routed partition: its detailed route was at 467 violations after
+  pass 12 and still running when the session's runs ended. No GDS, no routed views, no full ``signoff
   run`` at either level.
 * The top's placed timing is -90.2 ps after a scratch repair (two
   endpoints), against the -47 ps target. The repair is not in the flow.
