@@ -30,7 +30,7 @@ marker count. Areas are cell areas without macros.
 19  ``tcm_top`` sixth, repaired        placement  -90.2   -262        n/a      n/a        n/a     n/a       ~113,000
 20  ``tcm_top`` global route, sixth    groute     n/a     n/a         n/a      235,797    n/a     n/a       ~113,000
 21  ``tcm_top`` route, M7 at 10%       groute     n/a     n/a         n/a      206,406    n/a     n/a       ~113,000
-22  ``tcm_part`` detailed route        droute     n/a     n/a         n/a      0          831     n/a       ~31,000
+22  ``tcm_part`` detailed route        droute     n/a     n/a         n/a      0          467     n/a       ~31,000
 ==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
@@ -48,7 +48,7 @@ and the top's global route*. Row 16's area marked * is the placed design
 area less the eight banks; row 17 stopped after two passes, row 19 is a scratch run of the placement
 repair on row 18's database with the scan SI pins relaxed; row 20's overflow
 is the router's total over all layers at the platform's 25% reserve. Row
-22's count is after pass 10 of a route still running.
+22's count is after pass 12 of a route still running.
 
 Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
 placement* (row 4), *Other bank counts*, and *Top placement and global route*
