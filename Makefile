@@ -133,5 +133,15 @@ $(eval $(call level_stages,tcm_top,tcm_part-abstract,$(part_views)))
 .PHONY: ci-flow
 ci-flow: tcm_part-check tcm_part-timing tcm_top-synth
 
+# Sign-off of both levels from their GDS
+# The top reads the routed partition's views. Each run gets its own folder,
+# since signoff empties the folder it writes.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory tcm_part-final
+	signoff run signoff/tcm_part.toml --out $(BUILD)/signoff/tcm_part
+	$(MAKE) --no-print-directory tcm_top-final PART_VIEW_STAGE=6_final
+	signoff run signoff/tcm_top.toml --out $(BUILD)/signoff/tcm_top
+
 clean-flow:
 	rm -rf $(BUILD)/tcm_part $(BUILD)/tcm_top

@@ -155,7 +155,10 @@ Budgets
        placement (*Partition crossbar comb, legal top placement and the top's
        global route*) the band's centre-line crossings use 38 to 66% of M2,
        M4 and M6, but the route overflows over the north partitions, where
-       the south row's requests go onto blocked layers. Open, outline not
+       the south row's requests go onto blocked layers. The router gave M7
+       no room over a partition; with signals on M2 to M8 and M7 raised
+       (*Top global route over the north row*) the overflow falls from
+       235,797 to 2,554, all in the band's lower middle. Open, outline not
        frozen.
    * - B4
      - The IR-drop split gave the top less than a point-fed grid drops.

@@ -275,8 +275,10 @@ requests (``pi_*`` input delay 566 ps at the partition) and 75% for the
 returning lane sets (``po_*`` output delay 708 ps).
 
 Partitions route on M1 to M6 and bring their supplies out on M6. The top
-routes signals on M1 to M7 and carries power on M8 and M9, fed from the SoC
-grid at fixed points on M9. Of the 2.5% static drop allowed per rail, 0.5% is
+routes signals on M1 to M8 and clocks on M6 and M7, and carries power on M8
+and M9, fed from the SoC grid at fixed points on M9. Signals need M8 only
+because the global router closes M7 over a block when M7 is the top routing
+layer (``runs/``); the mesh's straps leave about 78% of M8 free. Of the 2.5% static drop allowed per rail, 0.5% is
 given to a partition and 2.0% to the top, because the top's grid is fed at
 points and carries the long runs. Each bank counts 1.5 mW.
 

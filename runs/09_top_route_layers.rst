@@ -1,0 +1,104 @@
+Top global route over the north row
+===================================
+
+This session's runs on the top's sixth placement (the database of *Partition
+crossbar comb, legal top placement and the top's global route*), and the
+partition's detailed route, restarted from its global route.
+
+Why the top's global route overflowed
+-------------------------------------
+
+The last record blamed the router's layer assignment for the overflow over
+the north partitions. A probe settled it. We loaded the placed top, deleted
+every net but the south row's 2,196 request nets, and ran the global router
+alone on them (``global_route`` with three extra iterations, about 50
+seconds each). Only M7 is free over a partition, and these nets need about
+10.4 tracks per micron of the 15.6 that M7 has, so they should fit.
+
+=========================  ===============  =============  =========
+Signal layers, M7 setting  M7 resources     Overflow       M7 used
+=========================  ===============  =============  =========
+M2 to M7, 10%              1,921,865        221,819        1.35%
+M5 to M7, 10%              1,959,159        257,001        4.21%
+M6 to M7, 10%              1,921,865        290,250        26.5%
+M6 to M8, 10%              2,359,069        75,757         20.6%
+M2 to M8, raised 50%       4,025,562        344            9.6%
+M2 to M8, raised 80%       4,870,503        0              8.8%
+=========================  ===============  =============  =========
+
+With only M6 and M7 open, every gcell over the north partitions reported a
+vertical capacity of zero, while the strips and the middle channel had seven
+or eight tracks per gcell. So the router gives M7 no room over a partition
+at all, and the first three rows pushed the nets onto the blocked M3 and M5
+instead. Two rules of the router do this. A layer that has the top routing
+layer above it and a block's obstruction below it is treated as closed, so
+opening M8 brought M7 back, but only at three tracks per gcell. The rest is
+the router's cut of a "transition layer" by half over an obstruction of the
+layer below, meant to leave room for fat V6 vias. No via can land over a
+partition, since M6 is blocked there.
+
+The fix is in ``flow/tcm_top/route.tcl``, which the global route stage reads.
+Signals may use M2 to M8 (clocks stay on M6 and M7), and M7 is raised by 80%
+so that the partitions get back 90% of their tracks. Outside the partitions
+that overstates M7 by the same factor.
+
+The whole design
+----------------
+
+Two global routes of the whole sixth placement followed, each at 6 threads
+with the platform's 25% reserve on the other layers (``flow/early_route.tcl``
+in a scratch work folder). The first had ``route.tcl`` as committed. The
+second added region adjustments of 0.5 on M7 over the band, the strips and
+the channels, to take the overstatement back. The router warned 753 times
+about those (GRT-0114, "Underflow in reduce") and the second route came out
+worse, so they are not in the flow.
+
+=====================================  ===========  ==========  =============
+Overflow (congestion report)           sixth, M2    M2 to M8,   M2 to M8, M7
+                                       to M7        M7 +80%     +80%, regions
+=====================================  ===========  ==========  =============
+total                                  235,797      2,554       31,672
+congested gcells                       over 20,000  1,418       11,932
+gcells of zero capacity                8,414        46          456
+=====================================  ===========  ==========  =============
+
+The sixth placement's figures are from *Partition crossbar comb, legal top
+placement and the top's global route*, whose report stopped at 20,000 gcells.
+The first route's own log was lost, because its wrapper was stopped to start
+the second one while the router itself ran on, so its figures come from its
+congestion report and its guide counts. A third route with the committed
+settings, to give the layer table, was still running when this was written.
+Every congested gcell of the first route lies in the band's lower middle
+(x 160 to 320 um, y 200 to 240 um), above the inner corners of the north
+partitions, and the nets there are mostly ``pi_wdata`` and ``pi_dma_wdata``,
+the requests that fan out from the band's centre to all four partitions.
+Guides across the two cuts:
+
+==========================  =====  =======  =======  =====
+Cut                         Layer  Guides   Tracks   Share
+==========================  =====  =======  =======  =====
+centre line, band           M2     1,618    2,622    61.7%
+centre line, band           M4     1,103    2,108    52.3%
+centre line, band           M6     719      1,581    45.5%
+band edge, west strip       M3     916      2,207    41.5%
+band edge, west strip       M7     724      1,242    58.3%
+band edge, mid channel      M3     290      333      87.1%
+band edge, mid channel      M7     258      188      137.2%
+band edge, east strip       M3     717      2,209    32.5%
+band edge, east strip       M7     634      1,242    51.0%
+==========================  =====  =======  =======  =====
+
+The 137% on M7 in the 12 um channel between the columns is the
+overstatement at work: the router counts 1.8 times the real tracks there.
+The band carries its centre-line crossings with room. What is left for the
+outline is the band's lower middle and the channel under it.
+
+Partition detailed route
+------------------------
+
+To be filled.
+
+What failed or was not run
+--------------------------
+
+To be filled.
