@@ -96,9 +96,45 @@ outline is the band's lower middle and the channel under it.
 Partition detailed route
 ------------------------
 
-To be filled.
+The partition's route of *Partition crossbar comb, legal top placement and
+the top's global route* ended with the last session, so ``make
+tcm_part-route`` (8 threads) ran again from the tree. It repeats the last
+run's counts exactly, pass for pass, as a run at a fixed thread count
+should:
+
+======  =======  =======  =======  =======  =======  =======  =======
+Pass    0        1        2        3        4        5        6
+count   26,056   11,510   9,605    2,558    1,670    1,312    1,156
+Pass    7        8        9        10       11       12       13
+count   1,058    1,037    1,028    831      564      467      387
+Pass    14       15
+count   267      260
+======  =======  =======  =======  =======  =======  =======  =======
+
+The global route took about 5 minutes. The first three passes took 15 to
+18 minutes each, passes 3 to 15 between 4 and 18 minutes. At about 15% fewer violations a pass it needs many
+more passes to reach zero, and it was still running when this session's
+runs ended, so there is again no routed partition.
+
+Own checks run this session
+---------------------------
+
+``scripts/reset_x_check.sh`` passes on the RTL (31 s, no control output
+unknown after reset), and ``scripts/scan_shift.sh tcm_part`` passes on the
+partition after the tree (8 of 8 chains, longest 316 flops, 55 s).
 
 What failed or was not run
 --------------------------
 
-To be filled.
+* No routed partition, so no GDS, no views from a routed partition and no
+  full ``signoff run`` at either level. ``make signoff`` is in place for when
+  there is.
+* The committed top route settings overstate M7 outside the partitions by
+  1.8 times, which shows as 137% in the mid channel at the band's edge. The
+  detailed router has not seen them.
+* The top's global route still overflows in the band's lower middle (2,554,
+  1,418 gcells), and the outline is not frozen.
+* The top's placed timing is unchanged since the last record (-90.2 ps after
+  a scratch repair, the repair not in the flow).
+* No clean-clone CI run this session; the changes touch the top's global
+  route settings, a new make target and documents only.

@@ -31,6 +31,10 @@ marker count. Areas are cell areas without macros.
 20  ``tcm_top`` global route, sixth    groute     n/a     n/a         n/a      235,797    n/a     n/a       ~113,000
 21  ``tcm_top`` route, M7 at 10%       groute     n/a     n/a         n/a      206,406    n/a     n/a       ~113,000
 22  ``tcm_part`` detailed route        droute     n/a     n/a         n/a      0          467     n/a       ~31,000
+23  ``tcm_top`` south requests alone   groute     n/a     n/a         n/a      221,819    n/a     n/a       2,196*
+24  ``tcm_top`` signals M2 to M8       groute     n/a     n/a         n/a      2,554      n/a     n/a       ~113,000
+25  ``tcm_top`` same, M7 regions       groute     n/a     n/a         n/a      31,672     n/a     n/a       ~113,000
+26  ``tcm_part`` detailed route again  droute     n/a     n/a         n/a      0          260     n/a       ~31,000
 ==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
@@ -49,6 +53,13 @@ area less the eight banks; row 17 stopped after two passes, row 19 is a scratch 
 repair on row 18's database with the scan SI pins relaxed; row 20's overflow
 is the router's total over all layers at the platform's 25% reserve. Row
 22's count is after pass 12 of a route still running.
+
+Rows 23 to 26 are in *Top global route over the north row*. Row 23 routed
+only the south row's request nets (its cell count marked * is their
+number), on the sixth placement. Rows 24 and 25 are the whole sixth
+placement, with overflow summed from the router's congestion report. Row 26
+repeats row 22's route from the tree and was still running at the end of
+the session; its count is after its last finished pass.
 
 Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
 placement* (row 4), *Other bank counts*, and *Top placement and global route*

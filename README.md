@@ -15,13 +15,14 @@ its own clock.
 
 **Status: not signed off.** Both levels are synthesized at full size. The
 partition is placed with a thinned crossbar under its north edge, its global
-route has no overflow, and its detailed route converges (467 violations after
-pass 12, still running when the figures were taken). The top has its first
-legal placement, but its placed timing misses the target and its global
-route overflows over the north partitions
-(`runs/08_crossbar_comb_and_top_legal.rst`). No level has a GDS, so no full
-`signoff run` exists. The table below says which run gave each figure; all
-figures come from commits up to the README's own.
+route has no overflow, and its detailed route converges but has not reached
+zero (260 violations after pass 15 when the session's runs ended). The top
+has its first legal placement, but its placed timing misses the target. Its
+global route now overflows only in the band's lower middle (2,554, down from
+235,797), since signals may use M8 and M7 is raised over the partitions
+(`runs/09_top_route_layers.rst`). No level has a GDS, so no full `signoff
+run` exists. The table below says which run gave each figure; all figures
+come from commits up to the README's own.
 
 ## Targets
 
@@ -33,7 +34,7 @@ figures come from commits up to the README's own.
 | Mutants | 26 of 30, 14 of 20 control | passed at both levels; survivors listed in `runs/05_mutants.rst` | signoff mutants |
 | Setup at SS with derates, partition placed | no worse than -47 ps | -1.7 ps setup, -5.4 ps hold (density 0.48 with the comb) | `runs/08_crossbar_comb_and_top_legal.rst` |
 | Setup and hold, partition after the tree | no worse than -47 ps, hold met | setup +1.3 ps, hold -0.6 ps (flow figures, placement parasitics) | `runs/08_crossbar_comb_and_top_legal.rst` |
-| Partition detailed route | no violations | converging, 467 after pass 12, not finished | `runs/08_crossbar_comb_and_top_legal.rst` |
+| Partition detailed route | no violations | converging, 260 after pass 15, not finished | `runs/09_top_route_layers.rst` |
 | Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG -12.0, MX -22.2, RC +43.0, GR -22.2 ps placed, before repair (sixth placement) | `runs/08_crossbar_comb_and_top_legal.rst` |
 | Setup at SS with derates, top whole | no worse than -47 ps | -326.1 ps placed with the scan SI pins relaxed, -90.2 ps after a scratch repair (two MG endpoints, the rest -6.5 or better) | `runs/08_crossbar_comb_and_top_legal.rst` |
 | Top cells at synthesis | 51,000 logic cells (1.5 x 34,000) | 73,304 after the split merge (78,399 in all), open | signoff size (`--only size` on the fifth placement's netlist) |
@@ -45,7 +46,7 @@ figures come from commits up to the README's own.
 | Insertion delay, skew | 595 ps, 100 ps | partition tree built, not measured flat; top tree not built | |
 | Static IR drop (partition 0.5%, top 2.0%) | 2.5% per rail | not run yet | |
 | Clock nets above leaf level | M5/M6 partition, M6/M7 top | not measured, nothing routed | `scripts/layout_checks.sh` |
-| Top global route | no overflow | overflow 235,797 (206,406 with 10% of M7 held back), nearly all over the north partitions on blocked layers; band centre line at 38 to 66% of its tracks | `runs/08_crossbar_comb_and_top_legal.rst` |
+| Top global route | no overflow | 2,554 in 1,418 gcells of the band's lower middle, signals on M2 to M8 with M7 raised over the partitions (235,797 before); band centre line at 46 to 62% of its tracks | `runs/09_top_route_layers.rst` |
 
 ## Running it
 
@@ -63,6 +64,7 @@ the project's sign-off. Only `SIGNOFF PASS` is signed off.
 | `make tcm_part-place`, `make tcm_top-place` | the flow of one level through placement; stages rebuild when the content of their inputs changes |
 | `signoff run signoff/tcm_top.toml` | the full sign-off of a level, once it is routed |
 | `make tcm_part-final` | the partition through clock tree, route and GDS |
+| `make signoff` | both levels to GDS, each followed by its full `signoff run` |
 | `scripts/reset_x_check.sh`, `scripts/scan_shift.sh LEVEL DB [PART_DB]` | the four-state reset check and the scan shift simulation (`doc/checks.rst`) |
 | `scripts/layout_checks.sh LEVEL DB` | SLVT share, clock wire length by layer and derated slack (`doc/layout_checks.rst`) |
 
@@ -89,6 +91,6 @@ Every miss stands in `signoff/pending` with its figure. The main ones are the
 top's size (its register count, now with four request copies), the top's
 placed timing (two MG endpoints whose register global placement put in the
 wrong strip, and a repair that is not yet in the flow), the top's global route
-over the north partitions, the partition's detailed route, and everything
+in the band's lower middle, the partition's detailed route, and everything
 after it: GDS, hand-off views from a routed partition, full sign-off runs,
 flat timing, insertion and skew, combined IR drop. RTL is not frozen.
