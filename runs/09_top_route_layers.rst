@@ -67,7 +67,19 @@ placement and the top's global route*, whose report stopped at 20,000 gcells.
 The first route's own log was lost, because its wrapper was stopped to start
 the second one while the router itself ran on, so its figures come from its
 congestion report and its guide counts. A third route with the committed
-settings, to give the layer table, was still running when this was written.
+settings (70 minutes) gave the same total, 2,554, and its layer table::
+
+    Layer   Resource   Demand    Usage   Overflow
+    M2       2201479    609863   27.70%      154
+    M3       2702898   1055952   39.07%      874
+    M4       2141021    661206   30.88%      135
+    M5       1937033    649045   33.51%      403
+    M6       1339924    413112   30.83%      190
+    M7       4870503   1065624   21.88%      701
+    M8       2536836    365431   14.40%       97
+
+M7's demand is about 39% of its real tracks, since the resource column
+counts the 80% raise.
 Every congested gcell of the first route lies in the band's lower middle
 (x 160 to 320 um, y 200 to 240 um), above the inner corners of the north
 partitions, and the nets there are mostly ``pi_wdata`` and ``pi_dma_wdata``,
@@ -107,14 +119,16 @@ Pass    0        1        2        3        4        5        6
 count   26,056   11,510   9,605    2,558    1,670    1,312    1,156
 Pass    7        8        9        10       11       12       13
 count   1,058    1,037    1,028    831      564      467      387
-Pass    14       15
-count   267      260
+Pass    14       15       16
+count   267      260      252
 ======  =======  =======  =======  =======  =======  =======  =======
 
 The global route took about 5 minutes. The first three passes took 15 to
-18 minutes each, passes 3 to 15 between 4 and 18 minutes. At about 15% fewer violations a pass it needs many
-more passes to reach zero, and it was still running when this session's
-runs ended, so there is again no routed partition.
+18 minutes each, passes 3 to 16 between 4 and 18 minutes. After the drop to 267 the passes gain only a few
+violations each (260, then 252), so it needs many more passes to reach zero.
+It was still running when this session's runs ended, so there is again no
+routed partition. Where the remaining violations sit, and of which kind, is
+not known yet, since the router writes its report only at the end.
 
 Own checks run this session
 ---------------------------

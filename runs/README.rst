@@ -34,7 +34,7 @@ marker count. Areas are cell areas without macros.
 23  ``tcm_top`` south requests alone   groute     n/a     n/a         n/a      221,819    n/a     n/a       2,196*
 24  ``tcm_top`` signals M2 to M8       groute     n/a     n/a         n/a      2,554      n/a     n/a       ~113,000
 25  ``tcm_top`` same, M7 regions       groute     n/a     n/a         n/a      31,672     n/a     n/a       ~113,000
-26  ``tcm_part`` detailed route again  droute     n/a     n/a         n/a      0          260     n/a       ~31,000
+26  ``tcm_part`` detailed route again  droute     n/a     n/a         n/a      0          252     n/a       ~31,000
 ==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at

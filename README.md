@@ -16,7 +16,7 @@ its own clock.
 **Status: not signed off.** Both levels are synthesized at full size. The
 partition is placed with a thinned crossbar under its north edge, its global
 route has no overflow, and its detailed route converges but has not reached
-zero (260 violations after pass 15 when the session's runs ended). The top
+zero (252 violations after pass 16 when the session's runs ended). The top
 has its first legal placement, but its placed timing misses the target. Its
 global route now overflows only in the band's lower middle (2,554, down from
 235,797), since signals may use M8 and M7 is raised over the partitions
@@ -34,7 +34,7 @@ come from commits up to the README's own.
 | Mutants | 26 of 30, 14 of 20 control | passed at both levels; survivors listed in `runs/05_mutants.rst` | signoff mutants |
 | Setup at SS with derates, partition placed | no worse than -47 ps | -1.7 ps setup, -5.4 ps hold (density 0.48 with the comb) | `runs/08_crossbar_comb_and_top_legal.rst` |
 | Setup and hold, partition after the tree | no worse than -47 ps, hold met | setup +1.3 ps, hold -0.6 ps (flow figures, placement parasitics) | `runs/08_crossbar_comb_and_top_legal.rst` |
-| Partition detailed route | no violations | converging, 260 after pass 15, not finished | `runs/09_top_route_layers.rst` |
+| Partition detailed route | no violations | converging, 252 after pass 16, not finished | `runs/09_top_route_layers.rst` |
 | Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG -12.0, MX -22.2, RC +43.0, GR -22.2 ps placed, before repair (sixth placement) | `runs/08_crossbar_comb_and_top_legal.rst` |
 | Setup at SS with derates, top whole | no worse than -47 ps | -326.1 ps placed with the scan SI pins relaxed, -90.2 ps after a scratch repair (two MG endpoints, the rest -6.5 or better) | `runs/08_crossbar_comb_and_top_legal.rst` |
 | Top cells at synthesis | 51,000 logic cells (1.5 x 34,000) | 73,304 after the split merge (78,399 in all), open | signoff size (`--only size` on the fifth placement's netlist) |
