@@ -41,7 +41,12 @@ set core [at_mean_arrival clk]
 # The top keeps 60% of the cycle ahead of the partition's input registers.
 set request_ports [get_ports {pi_* rst_n}]
 set_input_delay {*}$core -max [expr {0.60 * $core_period}] $request_ports
-set_input_delay {*}$core -min 0 $request_ports
+
+# The top also holds every request for at least 5% of the cycle after the mean
+# clock arrival, so that hold at the input registers is repaired in the top's
+# band. With 0 here the partition took about 1,700 hold buffers under its
+# north edge, and the detailed router could not clear that corner.
+set_input_delay {*}$core -min [expr {0.05 * $core_period}] $request_ports
 
 # Lane set to the top's MG registers
 # The top's merge takes 75% of the cycle after the partition's output registers.

@@ -20,18 +20,20 @@ name = "fakeram7_256x34"
 model = ["tb/fakeram7_256x34.v"]
 
 # Port budgets across the partition boundary: the top's registers keep 60% of
-# the cycle for requests and 75% for the returning lane sets.
+# the cycle for requests and 75% for the returning lane sets. The top holds
+# each request at least 5% of the cycle, so hold at the input registers is
+# mended in the top's band.
 [[timing.port]]
 name = "pi_*"
 modes = ["func"]
-input_ns = [0.0, 0.566]
+input_ns = [0.0472, 0.566]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.566]
+input_ns = [0.0472, 0.566]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -57,17 +59,20 @@ input_ns = [0.0, 0.4717]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# In shift mode the request budgets scale with the 10 ns cycle. The scan
+# enable then selects every input register's scan input, so no request
+# reaches a register's data pin.
 [[timing.port]]
 name = "pi_*"
 modes = ["shift"]
-input_ns = [0.0, 6.0]
+input_ns = [0.5, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.0, 6.0]
+input_ns = [0.5, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
