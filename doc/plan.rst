@@ -231,7 +231,11 @@ west, ``po_*``   1,164  M4, M6  both layers across 103 um
 
 North pins use M5 only. A copy mirrored about Y cannot keep M3 and M5 pins on
 their tracks at once, because the two layers' tracks start at offsets that do
-not line up.
+not line up. Along the north edge the 640 store data pins are interleaved
+with the 458 lane field pins in proportion, so that neither group gathers at
+one end. With the data at the east end, the mirrored east column brought all
+four partitions' data pins near the die's centre line, and the top's global
+route overflowed there (``runs/``).
 
 The top is 1.3:1 and holds the four partitions in a 2x2 array with 12 um
 channels on its south edge. The east column is mirrored about Y, so every lane
@@ -272,7 +276,11 @@ notes*).
 
 Across the partition boundary the top's registers keep 60% of the cycle for
 requests (``pi_*`` input delay 566 ps at the partition) and 75% for the
-returning lane sets (``po_*`` output delay 708 ps).
+returning lane sets (``po_*`` output delay 708 ps). The top also holds each
+request for at least 5% of the cycle after the mean clock arrival (``pi_*``
+minimum input delay 47 ps), so hold at the partition's input registers is
+mended by buffers in the top's band rather than under the partition's north
+edge, where about 1,700 of them once stopped the detailed router.
 
 Partitions route on M1 to M6 and bring their supplies out on M6. The top
 routes signals on M1 to M8 and clocks on M6 and M7, and carries power on M8

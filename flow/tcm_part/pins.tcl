@@ -23,7 +23,26 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     }
 }
 lappend requests pi_store pi_parity_invert
-lappend requests {*}[bus_bits pi_wdata*] {*}[bus_bits pi_dma_wdata*]
+
+# Store data spread among the lane fields
+# With the data in the east half of the edge, the top's mirrored east column
+# put all four partitions' 2,560 data pins within about 70 um of the die's
+# centre line, and the top's global route overflowed on M3, M5 and M7 where
+# their registers stood. Interleaved in proportion, each group spans the
+# whole edge.
+set data [concat [bus_bits pi_wdata*] [bus_bits pi_dma_wdata*]]
+set fields $requests
+set requests {}
+set total [expr {[llength $fields] + [llength $data]}]
+set taken 0
+for {set index 0} {$index < $total} {incr index} {
+    if {($index + 1) * [llength $data] / $total > $taken} {
+        lappend requests [lindex $data $taken]
+        incr taken
+    } else {
+        lappend requests [lindex $fields [expr {$index - $taken}]]
+    }
+}
 
 # North edge on M5 alone
 # The east column of the top is mirrored about Y, and a mirrored copy cannot
