@@ -28,27 +28,41 @@ module tcm_merge_column (
 
     genvar lane;
 
-    // pass delay to the PO registers
-    // Each column keeps its own copy, so that its 1,156 register enables and
-    // masks come from beside it. The copy_ name makes synthesis keep the two
-    // columns' copies apart, which it would otherwise merge as equal flops.
-    // The reset value is a completed empty pass, as in the band's copy.
+    // pass delay to the MG registers
+    // Each column keeps its own copies, so that its 1,156 data register
+    // enables come from beside it. The copy_ names make synthesis keep the
+    // copies apart, which it would otherwise merge as equal flops. The reset
+    // value is a completed empty pass, as in the band's copy.
     localparam [4:0] EMPTY_PASS = 5'b10000;
 
-    reg [3*5-1:0] copy_control_delay;
+    reg [2:0] copy_first_delay;
 
     always @(posedge clk) begin
         if (core_reset)
-            copy_control_delay <= {3{EMPTY_PASS}};
+            copy_first_delay <= 3'b111;
         else
-            copy_control_delay <= {copy_control_delay[2*5-1:0], pass_first, pass_v0_load, pass_v0_odd, pass_v1_load, pass_v1_odd};
+            copy_first_delay <= {copy_first_delay[1:0], pass_first};
     end
 
-    wire first = copy_control_delay[2*5+4];
-    wire slot0_load = copy_control_delay[2*5+3];
-    wire slot0_odd = copy_control_delay[2*5+2];
-    wire slot1_load = copy_control_delay[2*5+1];
-    wire slot1_odd = copy_control_delay[2*5];
+    wire first = copy_first_delay[2];
+
+    // The 68 error registers stand beside the error log's logic in the band.
+    // Fed from the data enables' copy in the strip, their mask path missed by
+    // 90 ps, so they and their masks have a copy of their own.
+    reg [3*5-1:0] copy_error_delay;
+
+    always @(posedge clk) begin
+        if (core_reset)
+            copy_error_delay <= {3{EMPTY_PASS}};
+        else
+            copy_error_delay <= {copy_error_delay[2*5-1:0], pass_first, pass_v0_load, pass_v0_odd, pass_v1_load, pass_v1_odd};
+    end
+
+    wire error_first = copy_error_delay[2*5+4];
+    wire slot0_load = copy_error_delay[2*5+3];
+    wire slot0_odd = copy_error_delay[2*5+2];
+    wire slot1_load = copy_error_delay[2*5+1];
+    wire slot1_odd = copy_error_delay[2*5];
 
     // halfword masks
     // Lanes 0-16 are slot 1 and lanes 17-33 slot 0. An odd load drops the low
@@ -80,7 +94,7 @@ module tcm_merge_column (
 
     always @(posedge clk) begin
         data_q <= north_data | south_data | (data_q & {34*32{~first}});
-        error_q <= ((north_error | south_error) & halfword_mask) | (error_q & {34*2{~first}});
+        error_q <= ((north_error | south_error) & halfword_mask) | (error_q & {34*2{~error_first}});
     end
 
     assign lane_data = data_q;
