@@ -47,8 +47,9 @@ part_rtl := $(addprefix rtl/,tcm_part.v tcm_crossbar.v tcm_lane_select.v tcm_ban
 synth_inputs_tcm_part := $(part_rtl)
 synth_inputs_tcm_top := $(filter-out $(part_rtl),$(sort $(wildcard rtl/*.v rtl/*.vh))) \
     rtl/tcm_bank.v rtl/tcm_defaults.vh flow/synth_clock_gates.tcl
-floorplan_hooks = flow/$(1)/config.mk $(filter-out %/registers.tcl %/release.tcl %/requests.tcl %/keepouts.tcl %/route.tcl %/layer_rc.tcl,$(wildcard flow/$(1)/*.tcl)) flow/pins.tcl flow/scan_swap.tcl
-place_hooks = flow/$(1)/config.mk flow/scan_stitch.tcl $(wildcard flow/$(1)/registers.tcl flow/$(1)/release.tcl flow/$(1)/requests.tcl flow/$(1)/keepouts.tcl)
+floorplan_hooks = flow/$(1)/config.mk $(filter-out %/registers.tcl %/release.tcl %/requests.tcl %/keepouts.tcl %/place_repair.tcl %/eco.tcl %/route.tcl %/layer_rc.tcl,$(wildcard flow/$(1)/*.tcl)) flow/pins.tcl flow/scan_swap.tcl
+place_hooks = flow/$(1)/config.mk flow/scan_stitch.tcl $(wildcard flow/$(1)/registers.tcl flow/$(1)/release.tcl flow/$(1)/requests.tcl flow/$(1)/keepouts.tcl \
+    flow/$(1)/place_repair.tcl)
 cts_hooks = flow/$(1)/config.mk flow/$(1)/late.mk flow/$(1)/cts.mk flow/pre_cts.tcl flow/post_cts.tcl \
     $(wildcard constraints/$(1)*.sdc) flow/grade.tcl
 route_hooks = flow/$(1)/route.mk $(wildcard flow/$(1)/route.tcl flow/$(1)/layer_rc.tcl)
@@ -58,7 +59,7 @@ route_hooks = flow/$(1)/route.mk $(wildcard flow/$(1)/route.tcl flow/$(1)/layer_
 # that yosys wrote, so a change elsewhere in rtl/ that leaves the netlist alone
 # stops there.
 define level_stages
-.PHONY: $(1)-synth $(1)-synth-run $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-check $(1)-timing $(1)-early-route
+.PHONY: $(1)-synth $(1)-synth-run $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-check $(1)-timing $(1)-early-route
 
 # Scan flops replace the plain ones right after synthesis.
 $(1)-synth: $(2)
@@ -95,8 +96,13 @@ $(1)-timing: $(1)-place
 $(1)-early-route: $(1)-place
 	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/early_route.tcl)
 
-$(1)-final: $(1)-route
-	@$(call stage,$(1),final,$(call results,$(1))/6_final.odb,$(stamps)/route $(call route_hooks,$(1))) \
+# The route ECO rewrites 5_route.odb from the router's filled database.
+$(1)-eco: $(1)-route
+	@$(call stage,$(1),eco,$(call results,$(1))/5_route.odb,$(stamps)/route flow/eco_route.tcl $(wildcard flow/$(1)/eco.tcl)) \
+	    $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl)
+
+$(1)-final: $(1)-eco
+	@$(call stage,$(1),final,$(call results,$(1))/6_final.odb,$(stamps)/eco $(call route_hooks,$(1))) \
 	    $(call orfs,$(1),do-finish)
 endef
 

@@ -65,6 +65,7 @@ export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TCM_FLOW)/tcm_top/requests.tcl
 export POST_GLOBAL_PLACE_TCL = $(TCM_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(TCM_FLOW)/tcm_top/release.tcl
+export POST_DETAIL_PLACE_TCL = $(TCM_FLOW)/tcm_top/place_repair.tcl
 # release.tcl moves repair buffers off the partitions first, so no cell
 # travels far. The limit is in microns, x and y.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {70 70}
