@@ -8,7 +8,9 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+# The repair reached its best within about 300 iterations and then
+# oscillated for over 600 more, so it stops there.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -verbose
 
 source $::env(TCM_FLOW)/tcm_top/keepouts.tcl
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
