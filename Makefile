@@ -102,8 +102,8 @@ $(1)-eco: $(1)-route
 	    $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl)
 
 $(1)-final: $(1)-eco
-	@$(call stage,$(1),final,$(call results,$(1))/6_final.odb,$(stamps)/eco $(call route_hooks,$(1))) \
-	    $(call orfs,$(1),do-finish)
+	@$(call stage,$(1),final,$(call results,$(1))/6_final.gds,$(stamps)/eco $(call route_hooks,$(1))) \
+	    $(call orfs,$(1),do-finish do-gds)
 endef
 
 # Partition abstract

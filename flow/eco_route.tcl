@@ -1,6 +1,7 @@
 # Route ECO on the routed database
 # Nets that the detailed router left in violation lose their wires and are
-# routed again, after a level's own keep-outs (flow/LEVEL/eco.tcl) go in.
+# routed again, after a level's own changes (flow/LEVEL/eco.tcl) go in. The
+# rows are filled again at the end.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -48,6 +49,11 @@ if {$violations > 0} {
     set_propagated_clock [all_clocks]
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 10 -verbose 1
 }
+
+# Fill again, for the sites that a level's keep-outs held free
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
 
 if {![design_is_routed]} {
     utl::error FLW 973 "Nets left unrouted after the ECO"

@@ -24,3 +24,14 @@ foreach left [lrange $banks 0 end-1] right [lrange $banks 1 end] {
     }
 }
 utl::info FLW 974 "Back gaps closed below M5: $gaps"
+
+# Comb teeth removed
+# The teeth under the north edge only steered placement. Left in, they keep
+# the fill out of their sites, and the row pieces between them are n-wells
+# without a tap, which the layout check counts.
+set teeth 0
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+    incr teeth
+}
+utl::info FLW 976 "Comb teeth removed: $teeth"
