@@ -279,3 +279,29 @@ Found during implementation
      - serious
      - Each bank gets its own clock buffer, fed like the nearest leaf buffer.
      - ``runs/06_partition_tree_and_route.rst``
+   * - D8
+     - With no minimum request delay at the partition boundary, the
+       partition's hold repair put about 1,700 buffers under its north edge
+       and the detailed router left 252 violations there after 16 passes.
+     - serious
+     - The top holds each request for at least 5% of the cycle (47 ps) after
+       the mean clock arrival, and mends that hold in its band.
+     - ``runs/10_partition_signoff_and_top_repair.rst``
+   * - D9
+     - With the store data pins at the east end of the partition's north
+       edge, the mirrored east column put all four partitions' 2,560 data
+       pins near the die's centre line, where the top's global route
+       overflowed.
+     - serious
+     - Data pins interleaved with the lane field pins along the whole edge.
+     - ``runs/10_partition_signoff_and_top_repair.rst``
+   * - D10
+     - The column merges' error registers sit beside the error log's logic in
+       the band, but took their halfword masks from the enable tree in the
+       strip, 310 um away, and missed setup by 90 ps. Moving the registers
+       back to the strip cost 800 ps on the error log's path instead.
+     - serious
+     - A pass-control copy of their own for the error registers and masks.
+       The path still misses by 144 ps, now on the wire from the mask gate
+       across the north row, so this stays open.
+     - ``runs/10_partition_signoff_and_top_repair.rst`` (open)

@@ -35,6 +35,13 @@ marker count. Areas are cell areas without macros.
 24  ``tcm_top`` signals M2 to M8       groute     n/a     n/a         n/a      2,554      n/a     n/a       ~113,000
 25  ``tcm_top`` same, M7 regions       groute     n/a     n/a         n/a      31,672     n/a     n/a       ~113,000
 26  ``tcm_part`` detailed route again  droute     n/a     n/a         n/a      0          252     n/a       ~31,000
+27  ``tcm_part`` tree, request hold    cts        +2.6    n/a         +9.9     n/a        n/a     n/a       27,941
+28  ``tcm_part`` detailed route        droute     n/a     n/a         n/a      0          4       n/a       27,941
+29  ``tcm_part`` route ECO, gaps       droute     n/a     n/a         n/a      n/a        0       n/a       27,941
+30  ``tcm_part`` first sign-off        finish     -17.9   -38.0       +3.7     n/a        0       6,652*    27,941
+31  ``tcm_top`` error registers moved  placement  -833.7  n/a         n/a      n/a        n/a     n/a       n/a
+32  ``tcm_top`` eighth, legalized      placement  -350.6  -33,746.7   n/a      n/a        n/a     71,879*   n/a
+33  ``tcm_top`` eighth, repaired       placement  -144.2  -7,967.5    -0.4     n/a        n/a     n/a       n/a
 ==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
@@ -60,6 +67,13 @@ number), on the sixth placement. Rows 24 and 25 are the whole sixth
 placement, with overflow summed from the router's congestion report. Row 26
 repeats row 22's route from the tree and was still running at the end of
 the session; its count is after its last finished pass.
+
+Rows 27 to 33 are in *Routed partition, its first sign-off and the top's
+placement repair*. Row 28's count is after the router's last pass (21),
+row 30's DRC is sign-off's drc check, and its area marked * includes the
+eight banks. Row 31 was legalized only (its log gives the figure before the
+repair that was stopped), row 32's area is the flow's design area with the
+macros, and hold in row 33 is the flow's placement estimate.
 
 Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
 placement* (row 4), *Other bank counts*, and *Top placement and global route*

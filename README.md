@@ -11,18 +11,17 @@ load data ten ready cycles later. Vector data lives in 32 banks
 pipeline, four scalar banks, a 128-bit DMA write port and a register port on
 its own clock.
 
-![Top, sixth placement, legal](runs/pictures/tcm_top_place6.png)
+![Top, eighth placement, repaired](runs/pictures/tcm_top_place8.png)
 
-**Status: not signed off.** Both levels are synthesized at full size. The
-partition is placed with a thinned crossbar under its north edge, its global
-route has no overflow, and its detailed route converges but has not reached
-zero (252 violations after pass 16 when the session's runs ended). The top
-has its first legal placement, but its placed timing misses the target. Its
-global route now overflows only in the band's lower middle (2,554, down from
-235,797), since signals may use M8 and M7 is raised over the partitions
-(`runs/09_top_route_layers.rst`). No level has a GDS, so no full `signoff
-run` exists. The table below says which run gave each figure; all figures
-come from commits up to the README's own.
+**Status: not signed off.** The partition is routed, has a GDS and has had
+its first full `signoff run`: 25 checks pass, and setup (-17.9 ps at SS on
+three endpoints) and slew (1,104 pins over 90 ps) fail and stand in
+`signoff/pending` (`runs/10_partition_signoff_and_top_repair.rst`). The top
+is placed with the new partition pin order and a setup repair in the flow,
+but misses its placed timing target at -144.2 ps (the column merges' error
+path across the north row). The top has no clock tree, route or GDS yet,
+so it has no full `signoff run`. The table below says which run gave each
+figure; all figures come from commits up to the README's own.
 
 ## Targets
 
@@ -33,18 +32,19 @@ come from commits up to the README's own.
 | Bench runs on the RTL | all pass | 9 of 9 at B = 8, 8 of 8 short runs at B = 6 and 10 | signoff bench, `make banks-check` |
 | Mutants | 26 of 30, 14 of 20 control | passed at both levels; survivors listed in `runs/05_mutants.rst` | signoff mutants |
 | Setup at SS with derates, partition placed | no worse than -47 ps | -1.7 ps setup, -5.4 ps hold (density 0.48 with the comb) | `runs/08_crossbar_comb_and_top_legal.rst` |
-| Setup and hold, partition after the tree | no worse than -47 ps, hold met | setup +1.3 ps, hold -0.6 ps (flow figures, placement parasitics) | `runs/08_crossbar_comb_and_top_legal.rst` |
-| Partition detailed route | no violations | converging, 252 after pass 16, not finished | `runs/09_top_route_layers.rst` |
-| Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG -12.0, MX -22.2, RC +43.0, GR -22.2 ps placed, before repair (sixth placement) | `runs/08_crossbar_comb_and_top_legal.rst` |
-| Setup at SS with derates, top whole | no worse than -47 ps | -326.1 ps placed with the scan SI pins relaxed, -90.2 ps after a scratch repair (two MG endpoints, the rest -6.5 or better) | `runs/08_crossbar_comb_and_top_legal.rst` |
+| Setup and hold, partition after the tree | no worse than -47 ps, hold met | setup +2.6 ps, hold +9.9 ps against a 10 ps margin (flow figures, placement parasitics) | `runs/10_partition_signoff_and_top_repair.rst` |
+| Partition detailed route | no violations | 4 after 21 passes (68 min), 0 after the route ECO | `runs/10_partition_signoff_and_top_repair.rst` |
+| Partition sign-off | SIGNOFF PASS | 25 checks pass; slack (-17.9 ps setup at SS) and electrical (1,104 slew misses) fail, both pending | `signoff run signoff/tcm_part.toml --record`, `runs/10_partition_signoff_and_top_repair.rst` |
+| Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG -27.2, MX -9.0, RC +2.9, GR -1.4 ps placed and repaired (eighth placement) | `runs/10_partition_signoff_and_top_repair.rst` |
+| Setup at SS with derates, top whole | no worse than -47 ps | -144.2 ps placed and repaired (MG -144.2, LD -52.5, out of the partitions -74.3), -350.6 ps before the repair | `runs/10_partition_signoff_and_top_repair.rst` |
 | Top cells at synthesis | 51,000 logic cells (1.5 x 34,000) | 73,304 after the split merge (78,399 in all), open | signoff size (`--only size` on the fifth placement's netlist) |
 | Partition cells at synthesis | 72,000 logic cells (1.5 x 48,000) | 17,098 | signoff size |
-| SLVT share per level | at most 35% | partition 13.0% after the tree, top 5.1% after resize | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
+| SLVT share per level | at most 35% | partition 14.3% routed, top 5.1% after resize | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | signoff coverage, `doc/coverage.rst` |
 | Control outputs after reset | none unknown | none unknown | `scripts/reset_x_check.sh`, `doc/checks.rst` |
 | Scan chains shift | every chain | 8 of 8 partition chains (placed and after the tree), 88 of 88 top chains (global placement) | `scripts/scan_shift.sh`, `doc/checks.rst` |
-| Insertion delay, skew | 595 ps, 100 ps | partition tree built, not measured flat; top tree not built | |
-| Static IR drop (partition 0.5%, top 2.0%) | 2.5% per rail | not run yet | |
+| Insertion delay, skew | 595 ps, 100 ps | partition alone: skew 81 ps setup, 111 ps hold (flow's final report); top tree not built, not measured flat | `runs/10_partition_signoff_and_top_repair.rst` |
+| Static IR drop (partition 0.5%, top 2.0%) | 2.5% per rail | partition passes sign-off's ir check with ideal supplies at its M6 pins; combined drop not run | signoff ir |
 | Clock nets above leaf level | M5/M6 partition, M6/M7 top | not measured, nothing routed | `scripts/layout_checks.sh` |
 | Top global route | no overflow | 2,554 in 1,418 gcells of the band's lower middle, signals on M2 to M8 with M7 raised over the partitions (235,797 before); band centre line at 46 to 62% of its tracks | `runs/09_top_route_layers.rst` |
 
@@ -63,7 +63,7 @@ the project's sign-off. Only `SIGNOFF PASS` is signed off.
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
 | `make tcm_part-place`, `make tcm_top-place` | the flow of one level through placement; stages rebuild when the content of their inputs changes |
 | `signoff run signoff/tcm_top.toml` | the full sign-off of a level, once it is routed |
-| `make tcm_part-final` | the partition through clock tree, route and GDS |
+| `make tcm_part-final` | the partition through clock tree, route, route ECO (`make tcm_part-eco`) and GDS |
 | `make signoff` | both levels to GDS, each followed by its full `signoff run` |
 | `scripts/reset_x_check.sh`, `scripts/scan_shift.sh LEVEL DB [PART_DB]` | the four-state reset check and the scan shift simulation (`doc/checks.rst`) |
 | `scripts/layout_checks.sh LEVEL DB` | SLVT share, clock wire length by layer and derated slack (`doc/layout_checks.rst`) |
@@ -87,10 +87,12 @@ the project's sign-off. Only `SIGNOFF PASS` is signed off.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones are the
-top's size (its register count, now with four request copies), the top's
-placed timing (two MG endpoints whose register global placement put in the
-wrong strip, and a repair that is not yet in the flow), the top's global route
-in the band's lower middle, the partition's detailed route, and everything
-after it: GDS, hand-off views from a routed partition, full sign-off runs,
-flat timing, insertion and skew, combined IR drop. RTL is not frozen.
+Every sign-off miss stands in `signoff/pending` with its figure: the top's
+size (its register count, with four request copies), and the partition's
+setup and slew after the route, which no repair after the route mends yet.
+The top's placed timing misses by 144 ps on the column merges' error path
+and the west merge's data registers. Its remaining global route overflow,
+its clock tree, route and GDS, the partition's hand-off views from the
+routed database, the top's full sign-off, flat timing, insertion and skew
+across both levels and the combined IR drop are not done. RTL is not
+frozen.
