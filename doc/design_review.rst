@@ -294,7 +294,9 @@ Found during implementation
        overflowed.
      - serious
      - Data pins interleaved with the lane field pins along the whole edge.
-     - ``runs/10_partition_signoff_and_top_repair.rst``
+       The top's overflow there stayed (5,694 on the next placement), so
+       this stays open.
+     - ``runs/10_partition_signoff_and_top_repair.rst`` (open)
    * - D10
      - The column merges' error registers sit beside the error log's logic in
        the band, but took their halfword masks from the enable tree in the

@@ -234,8 +234,9 @@ their tracks at once, because the two layers' tracks start at offsets that do
 not line up. Along the north edge the 640 store data pins are interleaved
 with the 458 lane field pins in proportion, so that neither group gathers at
 one end. With the data at the east end, the mirrored east column brought all
-four partitions' data pins near the die's centre line, and the top's global
-route overflowed there (``runs/``).
+four partitions' data pins near the die's centre line, where the top's global
+route overflowed. The overflow stayed after the change (``runs/``), so the
+data pins were not its whole cause.
 
 The top is 1.3:1 and holds the four partitions in a 2x2 array with 12 um
 channels on its south edge. The east column is mirrored about Y, so every lane

@@ -143,7 +143,7 @@ partitions brought their data pins within about 70 um of the die's centre
 line, and with them the 2,560 data registers that drive them. The north
 edge now interleaves the two groups in proportion (``flow/tcm_part/pins.tcl``),
 and each 18 um of the edge holds 56 to 105 data pins and 41 to 75 lane
-field pins. The top's new global route is below.
+field pins. The top's new global route is at the end of this record.
 
 Top placement
 -------------
@@ -209,3 +209,66 @@ registers themselves still go where the error log's logic is, since that
 path is the longer one. The fix is open: either the error log takes a
 pipeline stage, or the placement keeps the column merge's error path out
 of the partitions' shadow.
+
+Top global route
+----------------
+
+The eighth placement, repaired, went through ``flow/early_route.tcl`` (6
+threads, the committed route settings, 40 minutes in the router). It
+overflows more than the sixth placement did, in the same place:
+
+=============  ===========  ===========
+Overflow       sixth        eighth
+=============  ===========  ===========
+M2             154          256
+M3             874          1,871
+M4             135          231
+M5             403          879
+M6             190          267
+M7             701          2,037
+M8             97           153
+total          2,554        5,694
+=============  ===========  ===========
+
+All 2,711 congested gcells lie at x 120 to 280 um and y 210 to 240 um, the
+band's lowest rows and the top 13 um of the north partitions around the
+middle channel. 2,119 of them are vertical. The nets named there are mostly
+the resizer's buffer nets, then ``pi_dma_wdata``, ``pi_wdata``, ``pi_row``
+and ``pi_bank``. The cuts::
+
+    Horizontal guides across x = 210.79 um
+      band       M2    1556 guides   2622 tracks  59.3%
+      band       M4    1171 guides   2108 tracks  55.6%
+      band       M6     745 guides   1581 tracks  47.1%
+    Vertical guides across y = 223.11 um
+      channel    M3     315 guides    333 tracks  94.6%
+      channel    M7     256 guides    188 tracks 136.2%
+      west       M7     694 guides   1242 tracks  55.9%
+      east       M7     707 guides   1242 tracks  56.9%
+
+So spreading the data pins did not clear the band's lower middle. The
+vertical demand sits where the south row's request registers stand fixed
+in the band's lowest 29 rows and where the repair buffers of nets leaving
+the band crowd the channel's mouth. Which of the two drives it was not
+found in this session. The outline stays unfrozen.
+
+What failed or was not run
+--------------------------
+
+* The top's placed timing misses its target (-144.2 ps against -47 ps),
+  and the top's global route overflows (5,694). Both stay open.
+* The electrical ECO on the routed partition (repair before the reroute)
+  broke the route and is not in the flow, so the partition's slew and
+  setup misses stand in ``signoff/pending``.
+* The partition's hand-off views were written from ``6_final`` at the end
+  of the session (``make tcm_part-abstract PART_VIEW_STAGE=6_final``), but
+  no top run has read them yet.
+* ``scripts/layout_checks.sh --only clock_layers`` on the routed partition
+  had not finished after 25 minutes and was not waited for. The partition's
+  clock layers are therefore unchecked.
+* The top has no clock tree, route, GDS or sign-off run, and no flat timing,
+  insertion and skew across both levels or combined IR drop exists.
+* The top's placement was restarted by hand from its saved resizer
+  database with the ORFS targets, so its stage stamp is stale and the next
+  ``make tcm_top-place`` runs it again from global placement.
+* No clean-clone CI run was made this session.

@@ -42,6 +42,7 @@ marker count. Areas are cell areas without macros.
 31  ``tcm_top`` error registers moved  placement  -833.7  n/a         n/a      n/a        n/a     n/a       n/a
 32  ``tcm_top`` eighth, legalized      placement  -350.6  -33,746.7   n/a      n/a        n/a     71,879*   n/a
 33  ``tcm_top`` eighth, repaired       placement  -144.2  -7,967.5    -0.4     n/a        n/a     n/a       n/a
+34  ``tcm_top`` global route, eighth   groute     n/a     n/a         n/a      5,694      n/a     n/a       n/a
 ==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
@@ -68,7 +69,7 @@ placement, with overflow summed from the router's congestion report. Row 26
 repeats row 22's route from the tree and was still running at the end of
 the session; its count is after its last finished pass.
 
-Rows 27 to 33 are in *Routed partition, its first sign-off and the top's
+Rows 27 to 34 are in *Routed partition, its first sign-off and the top's
 placement repair*. Row 28's count is after the router's last pass (21),
 row 30's DRC is sign-off's drc check, and its area marked * includes the
 eight banks. Row 31 was legalized only (its log gives the figure before the

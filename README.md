@@ -19,7 +19,8 @@ three endpoints) and slew (1,104 pins over 90 ps) fail and stand in
 `signoff/pending` (`runs/10_partition_signoff_and_top_repair.rst`). The top
 is placed with the new partition pin order and a setup repair in the flow,
 but misses its placed timing target at -144.2 ps (the column merges' error
-path across the north row). The top has no clock tree, route or GDS yet,
+path across the north row), and its global route overflows by 5,694 in the
+band's lower middle. The top has no clock tree, route or GDS yet,
 so it has no full `signoff run`. The table below says which run gave each
 figure; all figures come from commits up to the README's own.
 
@@ -46,7 +47,7 @@ figure; all figures come from commits up to the README's own.
 | Insertion delay, skew | 595 ps, 100 ps | partition alone: skew 81 ps setup, 111 ps hold (flow's final report); top tree not built, not measured flat | `runs/10_partition_signoff_and_top_repair.rst` |
 | Static IR drop (partition 0.5%, top 2.0%) | 2.5% per rail | partition passes sign-off's ir check with ideal supplies at its M6 pins; combined drop not run | signoff ir |
 | Clock nets above leaf level | M5/M6 partition, M6/M7 top | not measured, nothing routed | `scripts/layout_checks.sh` |
-| Top global route | no overflow | 2,554 in 1,418 gcells of the band's lower middle, signals on M2 to M8 with M7 raised over the partitions (235,797 before); band centre line at 46 to 62% of its tracks | `runs/09_top_route_layers.rst` |
+| Top global route | no overflow | 5,694 in 2,711 gcells of the band's lower middle on the eighth placement (2,554 on the sixth), signals on M2 to M8 with M7 raised over the partitions; band centre line at 47 to 59% of its tracks | `runs/10_partition_signoff_and_top_repair.rst` |
 
 ## Running it
 
