@@ -133,6 +133,7 @@ Database      Cells   SLVT cells  SLVT share   Area
 ============  ======  ==========  ===========  =====
 3_place.odb   25,216  3,802       15.1%        13.1%
 4_cts.odb     29,676  3,845       13.0%        11.9%
+6_final.odb   26,733  3,825       14.3%        12.4%
 ============  ======  ==========  ===========  =====
 
 On ``4_cts.odb``, LVT cells are 38.4% of the count and RVT cells 48.7%, and
@@ -150,10 +151,16 @@ Database      Check  Corner  Slack ps  Worst path
 4_cts.odb     setup  slow    -6.1      ``rst_n`` to ``u_crossbar.read_select[125]$_SDFF_PN0_/D``
 4_cts.odb     hold   slow    28.1      ``u_lane_select.po_data[1004]$_DFF_P_/QN`` to ``u_lane_select.po_data[1000]$_DFF_P_/SI``
 4_cts.odb     hold   fast    -16.1     ``wdata_r[259]$_DFF_P_/QN`` to ``g_bank[7].u_bank.u_ram/wd_in[3]``
+6_final.odb   setup  slow    -17.9     ``g_bank[2].u_bank.u_ram/rd_out[10]`` to ``u_lane_select.po_error[64]$_DFF_P_/D``
+6_final.odb   hold   slow    10.0      ``pi_wdata[194]`` to ``wdata_r[194]$_DFF_P_/D``
+6_final.odb   hold   fast    4.1       ``u_lane_select.po_data[351]$_DFF_P_/QN`` to ``u_lane_select.po_data[447]$_DFF_P_/SI``
 ============  =====  ======  ========  ==========================================================================================
 
 The placed database is timed with ideal clocks and the CTS database with the
-built tree. The derates were 1.1235 late on cells, 1.05 late on nets and
+built tree. The 3_place and 4_cts rows come from the partition before the
+request hold budget and pin interleave of *Routed partition, its first
+sign-off and the top's placement repair*, and the 6_final rows from the
+routed partition of that record, timed with its extracted SPEF. The derates were 1.1235 late on cells, 1.05 late on nets and
 0.95 early. The hold miss at the fast corner on the CTS database is left
 after the flow's own hold repair, which also reported that it could not
 repair every hold check within its margin.
