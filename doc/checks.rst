@@ -194,7 +194,9 @@ partition's placed database as the model of its four macros::
 
 All three passed. The partition runs took about a minute each, of which the
 simulation took 46 to 52 s. The top took 8.5 minutes, 336 s of it in the
-simulation.
+simulation. The routed partition of *Routed partition, its first sign-off and
+the top's placement repair* passed as well (``6_final.odb``, 8 of 8 chains,
+longest 316 flops).
 
 =====  ===================  ======  ==========  ======================  ======
 Level  Chains               Length  Inversions  Simulated delay         Result
