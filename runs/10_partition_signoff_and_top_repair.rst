@@ -246,11 +246,14 @@ and ``pi_bank``. The cuts::
       west       M7     694 guides   1242 tracks  55.9%
       east       M7     707 guides   1242 tracks  56.9%
 
-So spreading the data pins did not clear the band's lower middle. The
-vertical demand sits where the south row's request registers stand fixed
-in the band's lowest 29 rows and where the repair buffers of nets leaving
-the band crowd the channel's mouth. Which of the two drives it was not
-found in this session. The outline stays unfrozen.
+So spreading the data pins did not clear the band's lower middle. A count
+on the placed database rules out two simple causes. The south row's request
+registers, fixed in the band's lowest 29 rows, are spread evenly (229 to 394
+per 40 um of x), and the cells fill 47 to 60% of the band's lowest 20 um
+along its whole width. Neither is heavier at x 120 to 280 um than elsewhere.
+What remains is the middle channel's mouth, where M3 and M7 are full, and
+the unrouted clock net, which the router treats as a signal before the tree
+(it is named in 145 congested gcells). The outline stays unfrozen.
 
 What failed or was not run
 --------------------------
