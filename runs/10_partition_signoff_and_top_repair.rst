@@ -264,8 +264,10 @@ What failed or was not run
   broke the route and is not in the flow, so the partition's slew and
   setup misses stand in ``signoff/pending``.
 * The partition's hand-off views were written from ``6_final`` at the end
-  of the session (``make tcm_part-abstract PART_VIEW_STAGE=6_final``), but
-  no top run has read them yet.
+  of the session (``make tcm_part-abstract PART_VIEW_STAGE=6_final``, one
+  corner a session). Their clock-to-output on ``po_data[0]`` at the smallest
+  load is 319 ps in the slow view and 196 ps in the fast one, so the fast
+  view did not take the slow delays. No top run has read them yet.
 * ``scripts/layout_checks.sh --only clock_layers`` on the routed partition
   had not finished after 25 minutes and was not waited for. The partition's
   clock layers are therefore unchecked.
