@@ -269,8 +269,9 @@ What failed or was not run
   load is 319 ps in the slow view and 196 ps in the fast one, so the fast
   view did not take the slow delays. No top run has read them yet.
 * ``scripts/layout_checks.sh --only clock_layers`` on the routed partition
-  had not finished after 25 minutes and was not waited for. The partition's
-  clock layers are therefore unchecked.
+  had not finished after 56 minutes and was stopped, so the partition's
+  clock layers are unchecked. The script walks every wire in Tcl, which is
+  too slow for a routed database of this size.
 * The top has no clock tree, route, GDS or sign-off run, and no flat timing,
   insertion and skew across both levels or combined IR drop exists.
 * The top's placement was restarted by hand from its saved resizer

@@ -46,7 +46,7 @@ figure; all figures come from commits up to the README's own.
 | Scan chains shift | every chain | 8 of 8 partition chains (placed and after the tree), 88 of 88 top chains (global placement) | `scripts/scan_shift.sh`, `doc/checks.rst` |
 | Insertion delay, skew | 595 ps, 100 ps | partition alone: skew 81 ps setup, 111 ps hold (flow's final report); top tree not built, not measured flat | `runs/10_partition_signoff_and_top_repair.rst` |
 | Static IR drop (partition 0.5%, top 2.0%) | 2.5% per rail | partition passes sign-off's ir check with ideal supplies at its M6 pins; combined drop not run | signoff ir |
-| Clock nets above leaf level | M5/M6 partition, M6/M7 top | partition routed, but the check had not finished after 25 minutes; top not routed | `scripts/layout_checks.sh` |
+| Clock nets above leaf level | M5/M6 partition, M6/M7 top | partition routed, but the check had not finished after 56 minutes and was stopped; top not routed | `scripts/layout_checks.sh` |
 | Top global route | no overflow | 5,694 in 2,711 gcells of the band's lower middle on the eighth placement (2,554 on the sixth), signals on M2 to M8 with M7 raised over the partitions; band centre line at 47 to 59% of its tracks | `runs/10_partition_signoff_and_top_repair.rst` |
 
 ## Running it
