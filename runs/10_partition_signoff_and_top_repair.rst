@@ -270,8 +270,8 @@ What failed or was not run
   view did not take the slow delays. No top run has read them yet.
 * ``scripts/layout_checks.sh --only clock_layers`` on the routed partition
   had not finished after 56 minutes and was stopped, so the partition's
-  clock layers are unchecked. The script walks every wire in Tcl, which is
-  too slow for a routed database of this size.
+  clock layers are unchecked. It reads only the clock nets' wires, so the
+  time is unexpected, and why it takes so long was not looked into.
 * The top has no clock tree, route, GDS or sign-off run, and no flat timing,
   insertion and skew across both levels or combined IR drop exists.
 * The top's placement was restarted by hand from its saved resizer
