@@ -200,11 +200,13 @@ the west column's data registers (-50 to -86 ps). The error path starts at
 ``copy_error_delay[13]`` in the east strip, fans out through about 290 ps
 of buffers to the mask gate, and then crosses to the west half in two
 BUFx24 stages of 282 and 271 ps, whose inputs have 531 ps of slew. The
-placement report lists 7,253 slew misses. ``keepouts.tcl`` moves every
-buffer that the resizer left over a partition to the nearest row outside
-it (14,321 cells in this run), so consecutive buffers of a net that crosses
-a partition end up on opposite edges with an unbuffered wire between them,
-and the setup repair after legalization does not mend slew. The error
+placement report lists 7,253 slew misses. We think the cause is
+``keepouts.tcl``, which moves every buffer that the resizer left over a
+partition to the nearest row outside it (14,321 cells in this run), so that
+consecutive buffers of a net that crosses a partition can end up on
+opposite edges with an unbuffered wire between them. The setup repair
+after legalization does not mend slew. This was reasoned from the path, not
+traced on these buffers. The error
 registers themselves still go where the error log's logic is, since that
 path is the longer one. The fix is open: either the error log takes a
 pipeline stage, or the placement keeps the column merge's error path out
