@@ -61,6 +61,7 @@ export TCM_ROW_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export PDN_TCL = $(TCM_FLOW)/tcm_top/pdn.tcl
 
 # Placement
+export LAYER_PARASITICS_FILE = $(TCM_FLOW)/tcm_top/wire_rc.tcl
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TCM_FLOW)/tcm_top/requests.tcl
 export POST_GLOBAL_PLACE_TCL = $(TCM_FLOW)/scan_stitch.tcl

@@ -4,9 +4,18 @@
 # drops some buffers over the partitions, so keepouts.tcl moves them off
 # before the second legalization.
 
+# detail_place.tcl reads the platform's wire estimate again.
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
+utl::info FLW 963 "Slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
+
+# Slew first
+# The buffers that keepouts.tcl moved off the partitions before the first
+# legalization leave long wires behind them, 7,253 slew misses in the eighth
+# placement. repair_design buffers those wires again before timing is judged.
+repair_design -verbose
 
 # The repair reached its best within about 300 iterations and then
 # oscillated for over 600 more, so it stops there.
@@ -20,3 +29,4 @@ utl::info FLW 962 "Placement violations after repair [check_placement -verbose].
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
+utl::info FLW 963 "Slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
