@@ -248,6 +248,11 @@ vector lanes are searched in the order slot 1 lanes 0 to 16, then slot 0 lanes
 (``0`` to ``N - 1``) and row. Only when no vector lane has one does a scalar
 error give its bank (0 to 3) and row with bit 30 set.
 
+The log takes a result two ``clk`` edges after the result leaves the ports,
+that is, a result on ``ld_*`` in cycle ``t`` is in both registers from cycle
+``t + 2``. A clear of ERROR_COUNT that the core side takes at the same edge
+wins, and the result is not counted.
+
 Word mapping
 ------------
 

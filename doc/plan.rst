@@ -171,8 +171,13 @@ to 16. Every read checks both, and each partition returns one error bit per
 halfword of every lane it served. MG masks the halfwords that the access does
 not return (the low half of lane 0 and the high half of lane 16 in an
 unaligned load, lane 16 in any other access) and accumulates the rest over the
-passes. When the token completes, MG also registers the partition, local bank
-and row of its lowest lane with an error, for the error log.
+passes. One cycle after the token completes, MG finds its lowest lane with an
+error and gives that lane's partition, local bank and row to the error log.
+The search runs on copies of the lane errors and lane fields held in the
+band, because it takes about 600 ps and the east column's error registers
+are a die's width away from the log. The record follows its token into the
+output queue one cycle late, and the log takes each result one cycle after
+it leaves the ``ld_*`` registers.
 
 Reset scheme
 ------------

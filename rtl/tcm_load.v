@@ -2,9 +2,10 @@
 // either goes straight to the ld_* registers or waits in a six-entry output
 // queue while rq_ready is low. The queue is a ring with one-hot pointers, and
 // the output registers only choose between the head entry and the incoming
-// token. The error log is fed from the ld_* registers, so that it counts only
-// results that leave the ports, and each token carries its first error's bank
-// and row through the queue.
+// token. The error log is fed from copies of the ld_* registers, so that it
+// counts only results that leave the ports. MG forms a token's vector error
+// record one cycle after the token, so the record is written into the token's
+// queue entry one cycle late and reaches the log one cycle after the result.
 module tcm_load #(
     parameter integer LOCAL_BITS = 3
 ) (
@@ -24,12 +25,14 @@ module tcm_load #(
     input  wire                         sc_load,
     input  wire [31:0]                  sc_data,
     input  wire                         sc_error,
+    input  wire [1:0]                   sc_error_bank,
+    input  wire [7:0]                   sc_error_row,
+
+    // vector error record, one cycle after its token
     input  wire                         error_found,
     input  wire [1:0]                   error_part,
     input  wire [LOCAL_BITS-1:0]        error_local,
     input  wire [7:0]                   error_row,
-    input  wire [1:0]                   sc_error_bank,
-    input  wire [7:0]                   sc_error_row,
 
     output wire                         ld_v0_valid,
     output wire [511:0]                 ld_v0_data,
@@ -40,6 +43,11 @@ module tcm_load #(
     output wire                         ld_sc_valid,
     output wire [31:0]                  ld_sc_data,
     output wire                         ld_sc_error,
+
+    // error log, one cycle after the ld_* registers
+    output wire                         log_v0_error,
+    output wire                         log_v1_error,
+    output wire                         log_sc_error,
     output wire                         log_found,
     output wire [1:0]                   log_part,
     output wire [LOCAL_BITS-1:0]        log_local,
@@ -56,7 +64,7 @@ module tcm_load #(
     localparam integer V1_BASE = SLOT_BITS;
     localparam integer SC_BASE = 2 * SLOT_BITS;
     localparam integer LOG_BASE = 2 * SLOT_BITS + 34;
-    localparam integer LOG_BITS = 21 + LOCAL_BITS;
+    localparam integer LOG_BITS = 10;
     localparam integer TOKEN_BITS = LOG_BASE + LOG_BITS;
 
     // halfword rotate
@@ -64,8 +72,8 @@ module tcm_load #(
     wire [511:0] v1_data = v1_odd ? v1_lanes[16 +: 512] : v1_lanes[0 +: 512];
     // The high half of lane 16 never reaches a load.
     wire lanes_unused = ^{v0_lanes[543:528], v1_lanes[543:528]};
-    wire [LOG_BITS-1:0] error_record = {sc_error_row, sc_error_bank, error_row, error_local, error_part, error_found};
-    wire [TOKEN_BITS-1:0] incoming = {error_record, sc_data, sc_error, sc_load, v1_data, v1_error, v1_load, v0_data, v0_error, v0_load};
+    wire [LOG_BITS-1:0] scalar_record = {sc_error_row, sc_error_bank};
+    wire [TOKEN_BITS-1:0] incoming = {scalar_record, sc_data, sc_error, sc_load, v1_data, v1_error, v1_load, v0_data, v0_error, v0_load};
 
     // queue control
     // Pointers are one-hot, and occupied is a thermometer code of the count.
@@ -126,7 +134,7 @@ module tcm_load #(
     reg sc_valid_r;
     reg sc_error_r;
     reg [31:0] sc_data_r;
-    reg [LOG_BITS-1:0] record_r;
+    reg [LOG_BITS-1:0] scalar_record_r;
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -150,7 +158,55 @@ module tcm_load #(
         v0_data_r <= source[V0_BASE+2 +: 512];
         v1_data_r <= source[V1_BASE+2 +: 512];
         sc_data_r <= source[SC_BASE+2 +: 32];
-        record_r <= source[LOG_BASE +: LOG_BITS];
+        scalar_record_r <= source[LOG_BASE +: LOG_BITS];
+    end
+
+    // vector error records
+    // A record goes into the entry that its token was written to, one cycle
+    // later, even when the token went straight to the ld_* registers.
+    localparam integer VECTOR_BITS = 11 + LOCAL_BITS;
+    wire [VECTOR_BITS-1:0] vector_record = {error_row, error_local, error_part, error_found};
+    reg record_write;
+    reg [5:0] record_tail;
+    reg [6*VECTOR_BITS-1:0] record_queue;
+    wire [6*VECTOR_BITS-1:0] record_head;
+    reg taken_queued;
+    reg [5:0] taken_head;
+
+    always @(posedge clk) begin
+        record_write <= token_valid;
+        record_tail <= tail;
+        taken_queued <= occupied[0];
+        taken_head <= head;
+    end
+
+    generate
+        for (entry = 0; entry < 6; entry = entry + 1) begin : g_record
+            always @(posedge clk) begin
+                if (record_write & record_tail[entry])
+                    record_queue[entry*VECTOR_BITS +: VECTOR_BITS] <= vector_record;
+            end
+
+            assign record_head[entry*VECTOR_BITS +: VECTOR_BITS] = {VECTOR_BITS{taken_head[entry]}} & record_queue[entry*VECTOR_BITS +: VECTOR_BITS];
+        end
+    endgenerate
+
+    // log registers
+    // They take the result one cycle after it leaves and have no reset, so a
+    // result that left just before a core reset acts is still logged.
+    wire [VECTOR_BITS-1:0] queued_record = record_head[0 +: VECTOR_BITS] | record_head[VECTOR_BITS +: VECTOR_BITS] | record_head[2*VECTOR_BITS +: VECTOR_BITS] | record_head[3*VECTOR_BITS +: VECTOR_BITS] | record_head[4*VECTOR_BITS +: VECTOR_BITS] | record_head[5*VECTOR_BITS +: VECTOR_BITS];
+    reg log_v0_error_r;
+    reg log_v1_error_r;
+    reg log_sc_error_r;
+    reg [VECTOR_BITS-1:0] vector_log_r;
+    reg [LOG_BITS-1:0] scalar_log_r;
+
+    always @(posedge clk) begin
+        log_v0_error_r <= v0_error_r;
+        log_v1_error_r <= v1_error_r;
+        log_sc_error_r <= sc_error_r;
+        vector_log_r <= taken_queued ? queued_record : vector_record;
+        scalar_log_r <= scalar_record_r;
     end
 
     assign ld_v0_valid = v0_valid_r;
@@ -162,11 +218,14 @@ module tcm_load #(
     assign ld_sc_valid = sc_valid_r;
     assign ld_sc_error = sc_error_r;
     assign ld_sc_data = sc_data_r;
-    assign log_found = record_r[0];
-    assign log_part = record_r[1 +: 2];
-    assign log_local = record_r[3 +: LOCAL_BITS];
-    assign log_row = record_r[3+LOCAL_BITS +: 8];
-    assign log_sc_bank = record_r[11+LOCAL_BITS +: 2];
-    assign log_sc_row = record_r[13+LOCAL_BITS +: 8];
+    assign log_v0_error = log_v0_error_r;
+    assign log_v1_error = log_v1_error_r;
+    assign log_sc_error = log_sc_error_r;
+    assign log_found = vector_log_r[0];
+    assign log_part = vector_log_r[1 +: 2];
+    assign log_local = vector_log_r[3 +: LOCAL_BITS];
+    assign log_row = vector_log_r[3+LOCAL_BITS +: 8];
+    assign log_sc_bank = scalar_log_r[0 +: 2];
+    assign log_sc_row = scalar_log_r[2 +: 8];
 
 endmodule

@@ -3,8 +3,8 @@
 // MG stage in the band. The two columns' registers in the side strips hold
 // the lane sets ORed over their partitions and passes, and this module ORs the
 // two. The pass control from GR is delayed by three registers to meet them.
-// The slot errors and the error log record of the lowest failing lane are
-// formed in the cycle the token is complete.
+// The slot errors are formed in the cycle the token is complete, and the error
+// log record of the lowest failing lane one cycle later, from copies.
 
 module tcm_merge #(
     parameter integer BANKS_PER_PART = `TCM_BANKS_PER_PART,
@@ -39,6 +39,8 @@ module tcm_merge #(
     output wire                         v1_odd,
     output wire [17*32-1:0]             v1_lanes,
     output wire                         v1_error,
+
+    // error log record, one cycle after its token
     output wire                         error_found,
     output wire [1:0]                   error_part,
     output wire [LOCAL_BITS-1:0]        error_local,
@@ -134,6 +136,23 @@ module tcm_merge #(
     assign v1_error = complete & (|lane_failed[16:0]);
     assign v0_error = complete & (|lane_failed[33:17]);
 
+    // error log copies
+    // The search for the lowest failing lane takes about 600 ps on its own.
+    // Fed straight from the east strip's error registers it missed the cycle
+    // at the top's placement, so it runs one cycle after the token completes,
+    // on copies of the lane errors and lane fields held in the band.
+    reg [33:0] log_failed;
+    reg [34*2-1:0] log_lane_part;
+    reg [34*LOCAL_BITS-1:0] log_lane_local;
+    reg [34*8-1:0] log_lane_row;
+
+    always @(posedge clk) begin
+        log_failed <= {34{complete}} & lane_failed;
+        log_lane_part <= lane_part;
+        log_lane_local <= lane_local;
+        log_lane_row <= lane_row;
+    end
+
     // lowest failing lane
     // A lane is chosen when it failed and no lower lane did. The lower lanes'
     // failures are a prefix OR of log depth, and the chosen lane's record is
@@ -145,7 +164,7 @@ module tcm_merge #(
     wire [7*34*RECORD_BITS-1:0] record_sum;
     genvar level;
 
-    assign lower_failed[0 +: 34] = {lane_failed[32:0], 1'b0};
+    assign lower_failed[0 +: 34] = {log_failed[32:0], 1'b0};
 
     generate
         for (level = 0; level < 6; level = level + 1) begin : g_prefix
@@ -159,8 +178,8 @@ module tcm_merge #(
         end
 
         for (lane = 0; lane < 34; lane = lane + 1) begin : g_chosen
-            assign lane_chosen[lane] = lane_failed[lane] & ~lower_failed[6*34+lane];
-            assign chosen_record[lane*RECORD_BITS +: RECORD_BITS] = {RECORD_BITS{lane_chosen[lane]}} & {lane_part[lane*2 +: 2], lane_local[lane*LOCAL_BITS +: LOCAL_BITS], lane_row[lane*8 +: 8]};
+            assign lane_chosen[lane] = log_failed[lane] & ~lower_failed[6*34+lane];
+            assign chosen_record[lane*RECORD_BITS +: RECORD_BITS] = {RECORD_BITS{lane_chosen[lane]}} & {log_lane_part[lane*2 +: 2], log_lane_local[lane*LOCAL_BITS +: LOCAL_BITS], log_lane_row[lane*8 +: 8]};
         end
     endgenerate
 
@@ -184,7 +203,7 @@ module tcm_merge #(
 
     wire [RECORD_BITS-1:0] error_record = record_sum[6*34*RECORD_BITS +: RECORD_BITS];
 
-    assign error_found = complete & (|lane_failed);
+    assign error_found = |log_failed;
     assign error_part = error_record[LOCAL_BITS+8 +: 2];
     assign error_local = error_record[8 +: LOCAL_BITS];
     assign error_row = error_record[0 +: 8];

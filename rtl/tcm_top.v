@@ -454,6 +454,9 @@ module tcm_top #(
         .ld_sc_valid(ld_sc_valid),
         .ld_sc_data(ld_sc_data),
         .ld_sc_error(ld_sc_error),
+        .log_v0_error(log_v0_error),
+        .log_v1_error(log_v1_error),
+        .log_sc_error(log_sc_error),
         .log_found(log_found),
         .log_part(log_part),
         .log_local(log_local),
@@ -464,9 +467,6 @@ module tcm_top #(
 
     // The error log sees results as they leave, so a core reset that drops a
     // load in flight also drops its error.
-    assign log_v0_error = ld_v0_valid & ld_v0_error;
-    assign log_v1_error = ld_v1_valid & ld_v1_error;
-    assign log_sc_error = ld_sc_valid & ld_sc_error;
     assign log_event = log_v0_error | log_v1_error | log_sc_error;
     assign log_vector_found = log_found & (log_v0_error | log_v1_error);
 
