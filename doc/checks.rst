@@ -132,8 +132,9 @@ later database. It runs four steps.
 
 A chain passes when its trace is whole and starts at its own scan input, the
 simulated delay equals the traced length, the output is inverted exactly when
-the number of inversions is odd, and the length is at most 400 flops
-(*Copperhead-TCM implementation plan*, section Clocks, power and scan). The
+the number of inversions is odd, and the length is within the level's limit,
+400 flops in a partition and 410 at the top (*Copperhead-TCM implementation
+plan*, section Clocks, power and scan). The
 script reads that limit from ``TCM_SCAN_LENGTH`` in the level's flow settings.
 Each SDFH stage inverts, so a chain of even length comes out true.
 
@@ -221,10 +222,11 @@ through the 13 ICG cells. The trace followed the buffers, and the zero-delay
 simulation shifted through the clock tree, the buffers and the clock gates
 without a race.
 
-The top's ``clk`` chains are cut at 400 flops, the limit itself. The 55
-chains have room for 22,000 flops and hold 21,959, so 42 more flops on ``clk``
-at the top will make the stitching stop with an error. Any growth of the top
-beyond that needs more scan ports or a higher limit.
+The top's ``clk`` chains were cut at 400 flops, the limit then. The 55
+chains had room for 22,000 flops and held 21,959. The error log's copies
+later added 476 flops and the stitching stopped (FLW-0943, chains of 409
+needed), so the top's limit is now 410. The table above is from the run
+before that change.
 
 What was not run
 ~~~~~~~~~~~~~~~~

@@ -297,9 +297,12 @@ given to a partition and 2.0% to the top, because the top's grid is fed at
 points and carries the long runs. Each bank counts 1.5 mW.
 
 Scan flops (SDFH, which has only an inverted output) replace the plain flops
-right after synthesis and are stitched by placement into chains of at most 400
-flops: eight in each partition, one on ``clk_rp`` and up to 55 on ``clk`` at
-the top. Enabled register groups of 16 flops or more at the top get an ICG
+right after synthesis and are stitched by placement into chains of about 400
+flops: eight in each partition, one on ``clk_rp`` and 55 on ``clk`` at the
+top. A partition's chains hold at most 400 flops and the top's at most 410.
+The error log's copies in the band (476 flops) took the top's ``clk`` flops
+past 22,000, and a chain of 409 flops costs less than a new pair of scan
+ports. Enabled register groups of 16 flops or more at the top get an ICG
 cell from synthesis, and its scan enable is joined to ``scan_en`` so that
 shift mode clocks every flop.
 

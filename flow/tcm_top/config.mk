@@ -71,7 +71,7 @@ export POST_DETAIL_PLACE_TCL = $(TCM_FLOW)/tcm_top/place_repair.tcl
 # travels far. The limit is in microns, x and y.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {70 70}
 export TCM_SCAN_DOMAINS = clk 33 87 clk_rp 32 32
-export TCM_SCAN_LENGTH = 400
+export TCM_SCAN_LENGTH = 410
 export TCM_SYNC_FIRST_STAGE = *stage1*
 
 # Routing layers
