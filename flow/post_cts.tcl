@@ -100,6 +100,15 @@ foreach inst_name $::tcm_bank_clocks {
         [$branch getName] [expr {$best_distance / $dbu}] [[$best getInst] getName]]
 }
 global_connect
+
+# Long clock nets
+# At the top, the tree builder's own repair of them stopped legalization, so
+# they are repaired here and their buffers leave the keep-outs first.
+if {[info exists ::env(TCM_CLOCK_NET_KEEPOUTS)]} {
+    estimate_parasitics -placement
+    repair_clock_nets
+    source $::env(TCM_CLOCK_NET_KEEPOUTS)
+}
 detailed_placement
 
 # Constraints against the built tree
@@ -109,7 +118,15 @@ set ::clock_tree_built 1
 source $::env(TCM_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# The top's first tree left 1,619 setup misses down to -284 ps, and an
+# unbounded repair of those ran on for over ten minutes, so a level can bound
+# it.
+if {[info exists ::env(TCM_CTS_REPAIR_ITERATIONS)]} {
+    repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 \
+        -max_iterations $::env(TCM_CTS_REPAIR_ITERATIONS) -verbose
+} else {
+    repair_timing_helper
+}
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -10,3 +10,13 @@ export TCM_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TCM_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TCM_FLOW)/post_cts.tcl
+
+# The tree's buffers keep off the partitions. The clock net repair inside the
+# tree builder left a buffer over a partition, 60 um from a row, and the
+# legalization that follows failed on it (DPL-0036), with or without
+# -obstruction_aware. So post_cts.tcl repairs the long clock nets itself and
+# moves their buffers off the keep-outs before legalizing.
+export CTS_ARGS = -sink_clustering_enable -obstruction_aware
+export TCM_CLOCK_NET_KEEPOUTS = $(TCM_FLOW)/tcm_top/keepouts.tcl
+export TCM_CTS_REPAIR_ITERATIONS = 200
+export CTS_SNAPSHOTS = 1
