@@ -59,7 +59,7 @@ route_hooks = flow/$(1)/route.mk $(wildcard flow/$(1)/route.tcl flow/$(1)/layer_
 # that yosys wrote, so a change elsewhere in rtl/ that leaves the netlist alone
 # stops there.
 define level_stages
-.PHONY: $(1)-synth $(1)-synth-run $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-check $(1)-timing $(1)-early-route
+.PHONY: $(1)-synth $(1)-synth-run $(1)-eco-run $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-check $(1)-timing $(1)-early-route
 
 # Scan flops replace the plain ones right after synthesis.
 $(1)-synth: $(2)
@@ -96,10 +96,15 @@ $(1)-timing: $(1)-place
 $(1)-early-route: $(1)-place
 	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/early_route.tcl)
 
-# The route ECO rewrites 5_route.odb from the router's filled database.
+# The route ECO rewrites 5_route.odb from the router's filled database, with
+# the parasitics that extract.tcl writes in a session of its own.
 $(1)-eco: $(1)-route
-	@$(call stage,$(1),eco,$(call results,$(1))/5_route.odb,$(stamps)/route flow/eco_route.tcl $(wildcard flow/$(1)/eco.tcl)) \
-	    $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl)
+	@$(call stage,$(1),eco,$(call results,$(1))/5_route.odb,$(stamps)/route flow/extract.tcl flow/eco_route.tcl $(wildcard flow/$(1)/eco.tcl)) \
+	    $(MAKE) --no-print-directory $(1)-eco-run
+
+$(1)-eco-run:
+	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract)
+	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco)
 
 $(1)-final: $(1)-eco
 	@$(call stage,$(1),final,$(call results,$(1))/6_final.gds,$(stamps)/eco $(call route_hooks,$(1))) \
