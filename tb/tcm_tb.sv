@@ -1667,6 +1667,116 @@ module tcm_tb;
     end
   endtask
 
+  // Error log lane order
+
+  function automatic tcm_access words_access(int unsigned words [16], bit store);
+    tcm_access a;
+    a = load_access(2 + (random32() & 1), words[0] & WORD_MASK, 0);
+    a.store = store;
+    a.wdata = random512();
+    for (int i = 0; i < 16; i++)
+      a.offset[i] = (words[i] - words[0]) & WORD_MASK;
+    return a;
+  endfunction
+
+  // Lane 16 is reached only by an odd contiguous load, whose 16 lower words
+  // must all be good. Bank 0 has them in the row below, and its mirror N - 1
+  // has them in the good banks N - 17 to N - 2 of its own row.
+  function automatic int bad_bank(int lane, bit mirror);
+    int bank;
+    bank = (lane % 16 == 0) ? 0 : 17 + (lane - 1) % (BANKS - 17);
+    return mirror ? BANKS - 1 - bank : bank;
+  endfunction
+
+  function automatic int good_bank(int lane, bit mirror);
+    return mirror ? BANKS - 2 - lane : 1 + lane;
+  endfunction
+
+  // Each of the 34 vector lane positions is made the lowest failing lane, with
+  // every lane above it failing too and a scalar error behind them all. Rows
+  // 0x55 and 0xaa show each row bit both ways, and the mirrored banks do the
+  // same for the bank bits at 32 banks. The layout assumes the linear hash.
+  task automatic first_error_lanes();
+    int unsigned bad [16];
+    int unsigned good [16];
+    int unsigned words [16];
+    int scalar_word;
+    int row;
+    int lane;
+    bit mirror;
+    bit [31:0] care;
+    bit [31:0] expected;
+    tcm_access probe;
+    tcm_bundle b;
+
+    scalar_word = random_below(1024);
+    for (int pass = 0; pass < (short_run ? 1 : 2); pass++) begin
+      mirror = short_run ? random32() & 1 : pass;
+      row = mirror ? 8'haa : 8'h55;
+      for (int i = 0; i < 16; i++) begin
+        bad[i] = model.word_at(bad_bank(i, mirror), row);
+        good[i] = model.word_at(good_bank(i, mirror), row);
+      end
+
+      // bad words
+      arm_inject(3);
+      b = idle_bundle();
+      b.v0 = words_access(bad, 1);
+      b.sc_valid = 1;
+      b.sc_store = 1;
+      b.sc_addr = scalar_word;
+      b.sc_wdata = random32();
+      queue_bundle(b);
+      drain();
+      register_check(INJECT);
+
+      // one bundle for each lane position
+      for (int position = 0; position < 34; position++) begin
+        lane = position % 17;
+        if (lane == 16) begin
+          probe = contiguous_load(model.word_at(bad_bank(16, mirror), row) - 16, 1);
+        end else begin
+          for (int i = 0; i < 16; i++)
+            words[i] = (i < lane) ? good[i] : bad[i];
+          probe = words_access(words, 0);
+        end
+        b = idle_bundle();
+        if (position < 17) begin
+          b.v1 = probe;
+          b.v0 = words_access(bad, 0);
+        end else begin
+          b.v1 = words_access(good, 0);
+          b.v0 = probe;
+        end
+        b.sc_valid = 1;
+        b.sc_store = 0;
+        b.sc_addr = scalar_word;
+        clear_error_log();
+        queue_bundle(b);
+        check_error_log();
+
+        // The model must agree on the lane, or this case tests another one.
+        expected = {1'b1, 1'b0, 16'h0, 6'(bad_bank(lane, mirror)), 8'(row)};
+        if (model.register_read(ERROR_FIRST, care) != expected)
+          fail($sformatf("lane position %0d is not the first error in the model (row %02h)", position, row));
+      end
+
+      // good parity again
+      b = idle_bundle();
+      b.v0 = words_access(bad, 1);
+      queue_bundle(b);
+    end
+
+    // scalar word good again
+    b = idle_bundle();
+    b.sc_valid = 1;
+    b.sc_store = 1;
+    b.sc_addr = scalar_word;
+    b.sc_wdata = random32();
+    queue_bundle(b);
+    clear_error_log();
+  endtask
+
   task automatic test_registers();
     bit [31:0] data;
     tcm_bundle b;
@@ -1711,6 +1821,9 @@ module tcm_tb;
     set_hash(0);
     preload();
     read_image();
+
+    // each vector lane position as the first error
+    first_error_lanes();
 
     // vector injection, first error from slot 1
     clear_error_log();
