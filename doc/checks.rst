@@ -237,3 +237,26 @@ checked only on ``3_3_place_gp.odb``, the database that the stitching writes,
 before detailed placement, clock tree synthesis and routing. The check should
 be run again on the partition's ``6_final.odb``, and on the top's final
 database with the partition database that the top's abstract came from.
+
+Flat timing and combined IR drop
+--------------------------------
+
+Two more scripts wait for a routed top. ``scripts/flat_timing.sh`` reads the
+top's and the partition's final netlists into ``sta``, with each partition
+copy's cells and the partition's SPEF under its instance path, and reports
+setup at SS and hold at SS and FF for the partitions' endpoints, the top's
+and both together. It also takes the clock's latest arrival at every sink,
+partition flops and banks included, against the 595 ps insertion limit, and
+the spread between the earliest and latest sink against the 100 ps skew
+limit. ``scripts/combined_ir.py`` adds the partition's worst static drop on
+each rail to the drop of the top's grid at each partition copy's pins, from
+the two sign-off ``ir`` folders, against 2.5%.
+
+Neither has run on real inputs yet, since the top has no route. Each was
+seen to fail on a bad input. ``flat_timing.sh`` given the partition's results
+as the top's stops with ``Error: 1398 tcm_top is not a verilog module`` and
+prints ``flat_timing: FAIL``. ``combined_ir.py`` given the partition's ``ir``
+folder in place of the top's prints ``combined_ir: FAIL: the top's VDD report
+has no pins of u_part_nw, u_part_ne, u_part_sw, u_part_se``. The first
+version of the flat script ran in ``openroad``, which cannot read a netlist
+without the cells' LEF (ORD-2010), so it now runs in ``sta``.

@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+"""Static IR drop per rail across both levels, from two sign-off ir folders."""
+
+import csv
+import pathlib
+import sys
+
+SUPPLY = 0.7
+LIMIT_PERCENT = 2.5
+PARTITIONS = ("u_part_nw", "u_part_ne", "u_part_sw", "u_part_se")
+
+
+def fail(message):
+    print(f"combined_ir: FAIL: {message}")
+    sys.exit(1)
+
+
+def voltages(path):
+    if not path.is_file():
+        fail(f"no {path}")
+    rows = []
+    with path.open(newline="") as stream:
+        reader = csv.DictReader(stream)
+        expected = {"Instance", "Terminal", "Voltage"}
+        if reader.fieldnames is None or not expected <= set(reader.fieldnames):
+            fail(f"{path} has no columns {sorted(expected)}")
+        for number, row in enumerate(reader, start=2):
+            try:
+                rows.append((row["Instance"], float(row["Voltage"])))
+            except (TypeError, ValueError):
+                fail(f"{path} line {number} does not parse")
+    if not rows:
+        fail(f"{path} has no rows")
+    return rows
+
+
+def drop(rail, voltage):
+    return SUPPLY - voltage if rail == "VDD" else voltage
+
+
+def main():
+    if len(sys.argv) != 3:
+        fail("usage: combined_ir.py PARTITION_IR_FOLDER TOP_IR_FOLDER")
+    partition_folder = pathlib.Path(sys.argv[1])
+    top_folder = pathlib.Path(sys.argv[2])
+    failed = False
+    for rail in ("VDD", "VSS"):
+        # Worst drop inside the partition, measured from its own pins
+        inside = max(drop(rail, voltage) for _, voltage in voltages(partition_folder / f"{rail}.voltage.csv"))
+
+        # Worst drop of the top's grid at each partition copy's pins
+        at_pins = {}
+        for instance, voltage in voltages(top_folder / f"{rail}.voltage.csv"):
+            if instance in PARTITIONS:
+                at_pins[instance] = max(at_pins.get(instance, 0.0), drop(rail, voltage))
+        missing = [name for name in PARTITIONS if name not in at_pins]
+        if missing:
+            fail(f"the top's {rail} report has no pins of {', '.join(missing)}")
+
+        for instance in PARTITIONS:
+            total = inside + at_pins[instance]
+            percent = 100.0 * total / SUPPLY
+            verdict = "pass" if percent <= LIMIT_PERCENT else "FAIL"
+            print(f"{rail} {instance}: top {1000 * at_pins[instance]:.2f} mV + partition {1000 * inside:.2f} mV"
+                  f" = {percent:.3f} % (at most {LIMIT_PERCENT}) {verdict}")
+            failed = failed or verdict != "pass"
+    if failed:
+        fail("combined drop over its limit")
+    print("combined_ir: PASS")
+
+
+if __name__ == "__main__":
+    main()
