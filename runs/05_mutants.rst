@@ -41,3 +41,16 @@ The numbers are from the draw on the RTL with the prefix-OR error record
 earlier draw also left ``tcm_reset_sync.v:19`` (the test-mode bypass of
 the core domain's copy of ``rst_rp_n``) alive. ``+test=reset_cold`` now ends
 with a test-mode sequence and catches it.
+
+Draw after the error log change
+-------------------------------
+
+Moving the error log's search one cycle later changed the top's draw. Its
+first run (``--only mutants -j 2``, 1,562 s, both items passed) left 7, 11
+and 21 alive. Survivor 7 inverted bit 3 of lane 7's row in the log's chosen
+record, and no run made lane 7 the lowest failing lane with that row bit
+set. The registers run now makes each of the 34 lane positions the lowest
+failing lane, at rows 0x55 and 0xaa, and the next draw (1,549 s) caught 28
+of 30 and all 20 control mutants, with 11 and 21 as above still alive. The
+``tcm_merge_column.v`` survivor 5 was not drawn in either run, so whether
+that gap is closed is not known.
