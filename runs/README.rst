@@ -43,6 +43,13 @@ marker count. Areas are cell areas without macros.
 32  ``tcm_top`` eighth, legalized      placement  -350.6  -33,746.7   n/a      n/a        n/a     71,879*   n/a
 33  ``tcm_top`` eighth, repaired       placement  -144.2  -7,967.5    -0.4     n/a        n/a     n/a       n/a
 34  ``tcm_top`` global route, eighth   groute     n/a     n/a         n/a      5,694      n/a     n/a       n/a
+35  ``tcm_top`` ninth, legalized       placement  -189.6  -12,600.9   n/a      n/a        n/a     n/a       n/a
+36  ``tcm_top`` ninth, repaired        placement  -48.0   -1,325.0    -0.3     n/a        n/a     71,377*   n/a
+37  ``tcm_top`` error log copies       placement  -184.0  -4,648.5    -0.2     n/a        n/a     n/a       n/a
+38  ``tcm_part`` electrical ECO        droute     -21.8   n/a         +5.5     n/a        0       n/a       n/a
+39  ``tcm_part`` route ECO, flow       droute     n/a     n/a         n/a      n/a        0       n/a       27,941
+40  ``tcm_top`` first tree, driven     cts        -283.8  -255,162.1  n/a      n/a        n/a     n/a       n/a
+41  ``tcm_top`` first tree             cts        -64.9   -137,945.7  -118.1   n/a        n/a     72,654*   n/a
 ==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
@@ -75,6 +82,12 @@ row 30's DRC is sign-off's drc check, and its area marked * includes the
 eight banks. Row 31 was legalized only (its log gives the figure before the
 repair that was stopped), row 32's area is the flow's design area with the
 macros, and hold in row 33 is the flow's placement estimate.
+
+Rows 35 to 41 are in *Top placement repair, the error log stage and the
+top's first tree*. Row 38 was a scratch run and is not in the flow. Rows 40
+and 41 give the repair's starting point after the tree, and row 41's setup
+figure is where the bounded repair stood when this record was written, with
+hold its starting point. Areas marked * include the macros.
 
 Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
 placement* (row 4), *Other bank counts*, and *Top placement and global route*

@@ -1,0 +1,172 @@
+Top placement repair, the error log stage and the top's first tree
+==================================================================
+
+This session placed the top again with two flow changes, moved the error
+log's search one cycle later in the RTL, built the top's first clock tree,
+and tried an electrical ECO on the routed partition.
+
+Top placement, ninth run
+------------------------
+
+The eighth placement missed by 144 ps with 7,253 slew misses, which we had
+put down to ``keepouts.tcl`` moving buffers off the partitions. Two changes
+went into the flow (commit b1cfe99):
+
+* ``flow/tcm_top/wire_rc.tcl`` estimates signal wires at M5 (19 ohm/um)
+  instead of the platform's 32 ohm/um, which is an M2 and M3 figure. The
+  top's long nets run on M4 to M7.
+* ``place_repair.tcl`` runs ``repair_design`` after the first legalization
+  and before the setup repair.
+
+The log confirms the keep-out cause. The resizer before legalization found
+227 slew misses. ``keepouts.tcl`` then moved 10,759 cells off the partitions
+and the macros' row halos, and after legalization there were 7,154::
+
+    [INFO FLW-0927] Cells moved off the keep-outs before legalization: 10759, left: 0
+    worst slack max -189.6
+    [INFO FLW-0963] Slew misses 7154, capacitance misses 0
+    [INFO RSZ-0038] Inserted 3414 buffers in 1556 nets.
+    [INFO RSZ-0094] Found 266 endpoints with setup violations.
+    [INFO FLW-0927] Cells moved off the keep-outs before legalization: 3472, left: 0
+    worst slack max -48.0
+    tns max -1325.0
+    [INFO FLW-0963] Slew misses 5966, capacitance misses 0
+
+The second pass of ``keepouts.tcl`` moved 3,472 of the repair's cells
+again, so 5,966 slew misses remain. Global placement took 34 minutes.
+
+===============================  ==========  ==========
+Worst slack, ps                  eighth      ninth
+===============================  ==========  ==========
+all, legalized                   -350.6      -189.6
+all, repaired                    -144.2      -48.0
+TNS, repaired                    -7,967.5    -1,325.0
+RQ                                           +283.4
+AG                               -27.2       +4.7
+MX                               -9.0        +4.0
+RC                               +2.9        +0.8
+GR                               -1.4        +0.7
+MG                               -144.2      -48.0
+LD                               -52.5       +23.1
+DMA                                          +16.6
+into the partitions              +108.2      +98.1
+out of the partitions            -74.3       -48.0
+slew misses after repair         7,253       5,966
+===============================  ==========  ==========
+
+The stage figures come from ``flow/report_timing.tcl`` on ``3_place.odb``
+with ideal clocks. The worst path is now a west column data path, from
+``u_part_sw/po_data[1033]`` through the column's OR gate and two runs of
+three wire buffers (the last of each 120 ps) to ``u_merge_west.data_q[1033]``.
+The error path through the east column no longer shows among the worst. The
+placement is 1 ps short of the -47 ps target. Cell area with the macros is
+71,377 um2 (53%).
+
+This run used the RTL of commit b1cfe99, before the error log change below.
+
+Error log one cycle later
+-------------------------
+
+The column merges' error path was the top's worst in the eighth placement,
+and its log search (the lowest failing lane of 34 and its record) takes
+about 600 ps on its own. The merge now copies the lane errors and lane
+fields into band registers when a token completes and searches one cycle
+later. The record follows its token into the output queue one cycle late,
+and the log registers take each result one cycle after it leaves the
+``ld_*`` registers. ``doc/interface.rst`` says when the log sees a result.
+The top's bench passes 13 of 13 items and coverage passes (``signoff run
+signoff/tcm_top.toml --only lock,design,bench,coverage``). The top's mutants
+pass (``--only mutants -j 2``, 1,562 s) with survivors 7, 11 and 21.
+Survivor 7 is new: lane 7's row bit 3 inverted in the chosen record, which
+no run catches.
+
+The change adds 476 flops at the top. The top's scan stitching then stopped::
+
+    [ERROR FLW-0943] Clock clk needs chains of 409 flops, over 400
+
+The 55 ``clk`` chains at the top now hold at most 410 flops (commit
+3de6fa4, with the reason in the plan's section Clocks, power and scan).
+
+Top clock tree
+--------------
+
+The tree stage failed four times before it built a tree:
+
+=====  =============================================  ===================================
+Try    Change                                         Result
+=====  =============================================  ===================================
+a      stock arguments                                DPL-0036 on ``wire135102``, a
+                                                      buffer of the tree builder's clock
+                                                      net repair, over a partition
+b      ``-obstruction_aware``                         the same
+c      clock net repair in ``post_cts.tcl``, then     EST-0104, inconsistent parasitics
+       ``keepouts.tcl``                               state
+d      ``estimate_parasitics`` before the repair      tree built, 3 long clock nets with
+                                                      22 buffers, 18 moved off the
+                                                      keep-outs; setup repair at
+                                                      -283.8 ps, 1,619 endpoints, stopped
+=====  =============================================  ===================================
+
+A look at the tree before the repair (``4_1_pre_repair_hold_setup.odb``)
+showed where the -284 ps came from::
+
+     420.6  420.6 ^ clk (in)
+     151.1  571.7 ^ delaybuf_11_clk/Y (BUFx24_ASAP7_75t_L)
+     322.2  893.9 ^ clkbuf_regs_0_clk/Y (BUFx24_ASAP7_75t_L)
+     ...
+     105.3 1349.9 ^ clkbuf_leaf_123_clk_regs/Y (BUFx24_ASAP7_75t_L)
+
+The SDC gave every input, ``clk`` included, a BUFx2 driving cell, and that
+buffer's long net to the tree's root took 420 ps. The SoC drives ``clk``
+from its own tree, so ``constraints/tcm_top.sdc`` now leaves the clock pins
+out. Without the driving cell the port net still takes 297 ps before the
+clock net repair, and the register tree has ten BUFx24 levels of 40 to
+60 ps, so the registers' clock arrives between 81 and 1,333 ps (median
+1,137 ps) and the partitions' clock pins at 828 to 954 ps. Against the
+plan's 250 ps at the top that tree is far off.
+
+Route ECO with an electrical repair
+-----------------------------------
+
+The partition's setup and slew misses come from its route. We tried the
+repair on the routed database: the extracted parasitics, ``repair_design``,
+setup and hold repair, legalization with the unchanged cells locked, and a
+reroute of every net whose pins changed. With the extraction in the same
+OpenROAD session, the detailed router reported 722,853 violations 30% into
+its first pass, twice, once with ``global_connect`` added. With the SPEF
+written by a session of its own and read back, the same ECO routed clean:
+
+================================  ==============  ==============
+Partition                         before the ECO  after the ECO
+================================  ==============  ==============
+setup at SS                       -17.9 ps        -21.8 ps
+hold (flow's estimate)            +3.7 ps         +5.5 ps
+slew misses at SS                 1,104           813
+router markers, passes            0               6,128, 1,014, 653, ..., 2, 0
+================================  ==============  ==============
+
+The repair found 193 nets over the slew limit (187 buffers), 20 setup
+endpoints and 117 hold endpoints, and 633 nets were routed again. Slew
+improved by a quarter and setup got 4 ps worse, so the repair is not
+switched on for the partition. ``flow/eco_route.tcl`` keeps it for a level
+whose ``eco.tcl`` sets ``eco_repair``, reads the SPEF that
+``flow/extract.tcl`` writes in its own session, and now routes a second
+round on the nets of any markers the first left.
+
+What failed or was not run
+--------------------------
+
+* The top's placement misses its target by 1 ps (-48.0 ps against -47 ps),
+  and 5,966 slew misses remain after it.
+* The placement with the error log change (the RTL at the head of this
+  session) was not finished at the time of writing.
+* The top's tree is nowhere near the insertion and skew budget, and its
+  repair was stopped. The top has no route, GDS or sign-off.
+* The main top run of this session started from commit b1cfe99 and was
+  continued with the ORFS targets directly, since the RTL change made the
+  stage stamps stale. Its ``3_place.sdc`` was edited by hand to drop the
+  clock pins' driving cell, which the new SDC would have given after a new
+  synthesis.
+* The partition's own SDC still gives ``clk`` a BUFx2 driving cell. Its
+  clock net is short and the partition's tree met its budget, but this was
+  not measured.
