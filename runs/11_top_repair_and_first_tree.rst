@@ -87,6 +87,34 @@ The change adds 476 flops at the top. The top's scan stitching then stopped::
 The 55 ``clk`` chains at the top now hold at most 410 flops (commit
 3de6fa4, with the reason in the plan's section Clocks, power and scan).
 
+The placement with the change (a scratch run from the same flow settings,
+``flow/report_timing.tcl`` on its ``3_place.odb``) came out at -184.0 ps,
+TNS -4,648.5, with 5,930 slew misses:
+
+=====================  ==========  ===========================
+Worst slack, ps        ninth       with the error log change
+=====================  ==========  ===========================
+all, legalized         -189.6      -302.2
+all, repaired          -48.0       -184.0
+MG                     -48.0       -38.5
+LD                     +23.1       +14.4
+GR                     +0.7        -184.0
+DMA                    +16.6       -141.1
+=====================  ==========  ===========================
+
+MG improved by 9.5 ps. The new worst paths start at ``core_reset``, whose
+fanout tree put a BUFx12f stage of 252 ps ahead of the grant and DMA logic::
+
+     68.6   68.6 v core_reset$_DFF_P_/QN (SDFHx2_ASAP7_75t_SL)
+     43.1  111.8 v place125764/Y (BUFx24_ASAP7_75t_SL)
+    252.4  364.1 v place125760/Y (BUFx12f_ASAP7_75t_SL)
+    ...
+          1065.4 ^ u_scheduler.u_grant.grant_q[149]$_SDFF_PP0_/D
+
+One register drives the synchronous reset of the whole pipeline, so how its
+tree comes out decides GR and DMA from one placement to the next. It needs
+copies of its own near its loads, as the request registers have.
+
 Top clock tree
 --------------
 
@@ -122,8 +150,37 @@ from its own tree, so ``constraints/tcm_top.sdc`` now leaves the clock pins
 out. Without the driving cell the port net still takes 297 ps before the
 clock net repair, and the register tree has ten BUFx24 levels of 40 to
 60 ps, so the registers' clock arrives between 81 and 1,333 ps (median
-1,137 ps) and the partitions' clock pins at 828 to 954 ps. Against the
-plan's 250 ps at the top that tree is far off.
+1,137 ps) and the partitions' clock pins at 828 to 954 ps. The tree with the committed settings, after the clock net repair and
+before any timing repair (a scratch run that stopped there,
+``4_cts_norepair.odb``), measured so::
+
+     19.1   19.1 ^ clk (in)
+     25.2   44.3 ^ wire135095/Y (BUFx12f_ASAP7_75t_SL)
+     96.2  140.5 ^ delaybuf_11_clk/Y (BUFx24_ASAP7_75t_L)
+    144.9  318.4 ^ wire135098/Y (BUFx12f_ASAP7_75t_SL)
+     52.4  370.8 ^ clkbuf_regs_0_clk/Y (BUFx24_ASAP7_75t_L)
+     ...  (nine H-tree levels of 30 to 60 ps)
+     47.7  766.1 ^ clkbuf_leaf_493_clk_regs/Y (BUFx24_ASAP7_75t_L)
+
+==================================  =================
+Clock arrival at SS, ps             first tree
+==================================  =================
+registers, earliest                 81
+registers, median                   771
+registers, latest                   948
+partition clock pins                505 to 593
+limit, pin to any sink              595
+==================================  =================
+
+A partition adds 160 to 215 ps inside (its view's clock tree path), so its
+flops see about 700 to 800 ps. Half the top's insertion is the 370 ps from
+the pin at the south edge to the register tree's root, and the other half
+the ten-level tree. The plan's trunk (from the southeast corner on M6 and
+M7, 250 ps at the top) is not built yet, and the tree builder's own H-tree
+does not come near it. The repair after this tree started at -130.5 ps
+setup and -118.1 ps hold. The setup repair reached -64.9 ps and the hold
+repair had inserted 5,043 buffers (TNS -317k to -255k ps) when it was
+stopped, since a tree this far off is not worth repairing.
 
 Route ECO with an electrical repair
 -----------------------------------
@@ -158,10 +215,11 @@ What failed or was not run
 
 * The top's placement misses its target by 1 ps (-48.0 ps against -47 ps),
   and 5,966 slew misses remain after it.
-* The placement with the error log change (the RTL at the head of this
-  session) was not finished at the time of writing.
-* The top's tree is nowhere near the insertion and skew budget, and its
-  repair was stopped. The top has no route, GDS or sign-off.
+* The placement with the error log change misses by 184 ps on
+  ``core_reset``'s fanout. The reset register has no copies yet.
+* The top's tree misses the insertion budget (948 ps against 595 ps) and
+  skew is not measured across levels. Its repair was stopped, so there is
+  no ``4_cts.odb`` and no route, GDS or sign-off of the top.
 * The main top run of this session started from commit b1cfe99 and was
   continued with the ORFS targets directly, since the RTL change made the
   stage stamps stale. Its ``3_place.sdc`` was edited by hand to drop the

@@ -20,7 +20,7 @@ three endpoints) and slew (1,104 pins over 90 ps) fail and stand in
 ninth placement, with signal wires estimated on M5 and slew repaired after
 legalization, comes within 1 ps of its placed target (-48.0 ps against
 -47 ps). Its first clock tree is built but far over the insertion budget
-(register clock arrivals up to 1.3 ns before repair), and the top has no
+(register clock arrivals up to 948 ps against 595 ps), and the top has no
 route, GDS or full `signoff run` yet
 (`runs/11_top_repair_and_first_tree.rst`). The table below says which run
 gave each figure; all figures come from commits up to the README's own.
@@ -45,7 +45,7 @@ gave each figure; all figures come from commits up to the README's own.
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | signoff coverage, `doc/coverage.rst` |
 | Control outputs after reset | none unknown | none unknown | `scripts/reset_x_check.sh`, `doc/checks.rst` |
 | Scan chains shift | every chain | 8 of 8 partition chains (placed and after the tree), 88 of 88 top chains (global placement) | `scripts/scan_shift.sh`, `doc/checks.rst` |
-| Insertion delay, skew | 595 ps, 100 ps | partition alone: skew 81 ps setup, 111 ps hold (flow's final report); top's first tree before repair: register clock arrivals 81 to 1,333 ps, not measured flat | `runs/11_top_repair_and_first_tree.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | partition alone: skew 81 ps setup, 111 ps hold (flow's final report); top's first tree: register clock arrivals 81 to 948 ps (median 771), partition pins 505 to 593 ps, not measured flat | `runs/11_top_repair_and_first_tree.rst` |
 | Static IR drop (partition 0.5%, top 2.0%) | 2.5% per rail | partition passes sign-off's ir check with ideal supplies at its M6 pins; combined drop not run | signoff ir |
 | Clock nets above leaf level | M5/M6 partition, M6/M7 top | partition routed, but the check had not finished after 56 minutes and was stopped; top not routed | `scripts/layout_checks.sh` |
 | Top global route | no overflow | 5,694 in 2,711 gcells of the band's lower middle on the eighth placement (2,554 on the sixth), signals on M2 to M8 with M7 raised over the partitions; band centre line at 47 to 59% of its tracks | `runs/10_partition_signoff_and_top_repair.rst` |
@@ -96,8 +96,8 @@ setup and slew after the route. An electrical repair in the route ECO mended
 a quarter of the slew misses but cost 4 ps of setup, so it is not switched
 on. The top's placement misses by 1 ps, and with the error log change by
 184 ps on `core_reset`'s fanout, which needs its own copies. The top's clock
-tree needs a real trunk: its first tree is ten BUFx24 levels deep and clocks
-the registers up to 1.3 ns after the pin. The top's global route overflow,
+tree needs the planned trunk: its first tree spends 370 ps from the pin to
+the register tree's root and about 400 ps in ten BUFx24 levels. The top's global route overflow,
 route and GDS with the routed partition's views, its full sign-off, flat
 timing, insertion and skew across both levels and the combined IR drop are
 not done. RTL is not frozen.
