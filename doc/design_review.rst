@@ -303,7 +303,32 @@ Found during implementation
        strip, 310 um away, and missed setup by 90 ps. Moving the registers
        back to the strip cost 800 ps on the error log's path instead.
      - serious
-     - A pass-control copy of their own for the error registers and masks.
-       The path still misses by 144 ps, now on the wire from the mask gate
-       across the north row, so this stays open.
-     - ``runs/10_partition_signoff_and_top_repair.rst`` (open)
+     - A pass-control copy of their own for the error registers and masks,
+       then the log's search one cycle later on copies in the band. The
+       ninth placement (before the second change) had MG at -48.0 ps, and
+       the placement with it -38.5 ps.
+     - ``runs/10_partition_signoff_and_top_repair.rst``,
+       ``runs/11_top_repair_and_first_tree.rst`` (MG still 1 ps short)
+   * - D11
+     - The SDC gave the clock pins the same BUFx2 driving cell as the data
+       inputs. On the top's long pin net that took 420 ps, and the repair
+       after the first tree started at -283.8 ps instead of -130.5 ps.
+     - serious
+     - The clock pins have no driving cell at the top. The partition's SDC
+       still gives ``clk`` one, and that is open.
+     - ``runs/11_top_repair_and_first_tree.rst`` (partition open)
+   * - D12
+     - One ``core_reset`` register drives the synchronous reset of the whole
+       top pipeline. Its fanout tree put a 252 ps buffer stage ahead of the
+       grant logic in one placement and missed setup by 184 ps.
+     - serious
+     - Copies of the reset register near their loads, as the request
+       registers have. Not done yet.
+     - ``runs/11_top_repair_and_first_tree.rst`` (open)
+   * - D13
+     - The top's first clock tree clocks the registers 81 to 948 ps after
+       the pin, against 595 ps, with 370 ps from the pin to the register
+       tree's root.
+     - serious
+     - The planned trunk from the southeast corner. Not built yet.
+     - ``runs/11_top_repair_and_first_tree.rst`` (open)
