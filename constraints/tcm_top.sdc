@@ -36,12 +36,12 @@ if {$mode eq "func"} {
 }
 
 # Port electrical
-# The clock pins are driven by the SoC's own tree, not by a BUFx2. With one on
-# clk, the port's net to the root of the top's first tree took 420 ps.
+# The specification drives every input with a BUFx2, the clock pins too, so
+# the tree must start with a strong buffer right at the clk pin. Before the
+# clock net repair, the BUFx2's net to the first tree's root took 420 ps.
 if {$drive_ports} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_drive 0 [get_ports {clk clk_rp}]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

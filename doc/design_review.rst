@@ -310,13 +310,14 @@ Found during implementation
      - ``runs/10_partition_signoff_and_top_repair.rst``,
        ``runs/11_top_repair_and_first_tree.rst`` (MG still 1 ps short)
    * - D11
-     - The SDC gave the clock pins the same BUFx2 driving cell as the data
-       inputs. On the top's long pin net that took 420 ps, and the repair
-       after the first tree started at -283.8 ps instead of -130.5 ps.
+     - The specification drives the clock pins with a BUFx2, like every
+       input. On the top's long pin net that took 420 ps before the clock
+       net repair, and the repair after the first tree started at
+       -283.8 ps (-130.5 ps in a run without the driving cell).
      - serious
-     - The clock pins have no driving cell at the top. The partition's SDC
-       still gives ``clk`` one, and that is open.
-     - ``runs/11_top_repair_and_first_tree.rst`` (partition open)
+     - A strong buffer right at the ``clk`` pin, ahead of the planned
+       trunk. Not built yet.
+     - ``runs/11_top_repair_and_first_tree.rst`` (open)
    * - D12
      - One ``core_reset`` register drives the synchronous reset of the whole
        top pipeline. Its fanout tree put a 252 ps buffer stage ahead of the

@@ -144,10 +144,22 @@ showed where the -284 ps came from::
      ...
      105.3 1349.9 ^ clkbuf_leaf_123_clk_regs/Y (BUFx24_ASAP7_75t_L)
 
-The SDC gave every input, ``clk`` included, a BUFx2 driving cell, and that
-buffer's long net to the tree's root took 420 ps. The SoC drives ``clk``
-from its own tree, so ``constraints/tcm_top.sdc`` now leaves the clock pins
-out. Without the driving cell the port net still takes 297 ps before the
+The SDC gives every input, ``clk`` included, a BUFx2 driving cell, as the
+specification does, and that buffer's long net to the tree's root took
+420 ps. We first took that for a wrong constraint and dropped the clock
+pins' driving cell (the flow run's ``3_place.sdc`` was edited by hand, and
+commit 67cabe0 changed the SDC). A clean-clone CI run then failed
+sign-off's sdc check::
+
+    fail driver/func: clk, clk_rp: no set_driving_cell for both edges, min and max
+
+and with a BUFx24 in its place the check said ``driven by
+BUFx24_ASAP7_75t_R, and the specification has BUFx2_ASAP7_75t_R``. The
+specification's driver binds clocks too, so the SDC is back to a BUFx2 on
+every input, and the tree has to start with a strong buffer at the pin. The
+figures below are from the run without the driving cell, so they leave out
+the BUFx2's share of the pin net and are better than the specification's
+case. Without the driving cell the port net still takes 297 ps before the
 clock net repair, and the register tree has ten BUFx24 levels of 40 to
 60 ps, so the registers' clock arrives between 81 and 1,333 ps (median
 1,137 ps) and the partitions' clock pins at 828 to 954 ps. The tree with the committed settings, after the clock net repair and
@@ -223,8 +235,7 @@ What failed or was not run
 * The main top run of this session started from commit b1cfe99 and was
   continued with the ORFS targets directly, since the RTL change made the
   stage stamps stale. Its ``3_place.sdc`` was edited by hand to drop the
-  clock pins' driving cell, which the new SDC would have given after a new
-  synthesis.
-* The partition's own SDC still gives ``clk`` a BUFx2 driving cell. Its
-  clock net is short and the partition's tree met its budget, but this was
-  not measured.
+  clock pins' driving cell, which the specification does not allow, so its
+  tree figures are better than the specification's case.
+* The partition's SDC gives ``clk`` the same BUFx2, as it should. Its pin
+  net's share of the partition's insertion was not looked at.
