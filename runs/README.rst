@@ -86,8 +86,9 @@ macros, and hold in row 33 is the flow's placement estimate.
 Rows 35 to 41 are in *Top placement repair, the error log stage and the
 top's first tree*. Row 38 was a scratch run and is not in the flow. Rows 40
 and 41 give the repair's starting point after the tree, and row 41's setup
-figure is where the bounded repair stood when this record was written, with
-hold its starting point. Areas marked * include the macros.
+figure is where the bounded repair stood when it was stopped, with hold its
+starting point. Row 41 ran without the clock pins' driving cell, which the
+specification requires, so it is better than the specification's case. Areas marked * include the macros.
 
 Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
 placement* (row 4), *Other bank counts*, and *Top placement and global route*
