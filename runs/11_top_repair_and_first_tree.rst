@@ -194,6 +194,40 @@ setup and -118.1 ps hold. The setup repair reached -64.9 ps and the hold
 repair had inserted 5,043 buffers (TNS -317k to -255k ps) when it was
 stopped, since a tree this far off is not worth repairing.
 
+Top global route, ninth placement
+---------------------------------
+
+``flow/early_route.tcl`` on the ninth placement (6 threads, 51 minutes in
+the router) overflows a little more than the eighth did, in the same place.
+All 2,998 congested gcells lie at x 79 to 300 um and y 213 to 243 um, most
+of them at x 160 to 280 um, the band's lowest rows and the top of the north
+partitions around the middle channel::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M3             2695954       1161241           43.07%             0 /  5 / 2303
+    M5             1932406        738724           38.23%             0 /  4 / 1071
+    M7             4867941       1121314           23.03%             0 /  6 / 2347
+    Total         17694804       5317124           30.05%            13 / 15 / 6391
+
+=============  ===========  ===========
+Overflow       eighth       ninth
+=============  ===========  ===========
+M2             256          211
+M3             1,871        2,303
+M4             231          215
+M5             879          1,071
+M6             267          151
+M7             2,037        2,347
+M8             153          93
+total          5,694        6,391
+channel M3     94.6%        82.6%
+channel M7     136.2%       132.4%
+=============  ===========  ===========
+
+The 3,414 buffers of the slew repair added guides in the band (M2 across
+the centre line 59.3% to 63.9%), and the vertical overflow at the channel's
+mouth stayed. The outline stays unfrozen.
+
 Route ECO with an electrical repair
 -----------------------------------
 
@@ -226,7 +260,8 @@ What failed or was not run
 --------------------------
 
 * The top's placement misses its target by 1 ps (-48.0 ps against -47 ps),
-  and 5,966 slew misses remain after it.
+  and 5,966 slew misses remain after it. Its global route overflows by
+  6,391 at the middle channel's mouth.
 * The placement with the error log change misses by 184 ps on
   ``core_reset``'s fanout. The reset register has no copies yet.
 * The top's tree misses the insertion budget (948 ps against 595 ps) and

@@ -50,6 +50,7 @@ marker count. Areas are cell areas without macros.
 39  ``tcm_part`` route ECO, flow       droute     n/a     n/a         n/a      n/a        0       n/a       27,941
 40  ``tcm_top`` first tree, driven     cts        -283.8  -255,162.1  n/a      n/a        n/a     n/a       n/a
 41  ``tcm_top`` first tree             cts        -64.9   -137,945.7  -118.1   n/a        n/a     72,654*   n/a
+42  ``tcm_top`` global route, ninth    groute     n/a     n/a         n/a      6,391      n/a     n/a       n/a
 ==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
@@ -83,7 +84,7 @@ eight banks. Row 31 was legalized only (its log gives the figure before the
 repair that was stopped), row 32's area is the flow's design area with the
 macros, and hold in row 33 is the flow's placement estimate.
 
-Rows 35 to 41 are in *Top placement repair, the error log stage and the
+Rows 35 to 42 are in *Top placement repair, the error log stage and the
 top's first tree*. Row 38 was a scratch run and is not in the flow. Rows 40
 and 41 give the repair's starting point after the tree, and row 41's setup
 figure is where the bounded repair stood when it was stopped, with hold its

@@ -48,7 +48,7 @@ gave each figure; all figures come from commits up to the README's own.
 | Insertion delay, skew | 595 ps, 100 ps | partition alone: skew 81 ps setup, 111 ps hold (flow's final report); top's first tree: register clock arrivals 81 to 948 ps (median 771), partition pins 505 to 593 ps, not measured flat | `runs/11_top_repair_and_first_tree.rst` |
 | Static IR drop (partition 0.5%, top 2.0%) | 2.5% per rail | partition passes sign-off's ir check with ideal supplies at its M6 pins; combined drop not run | signoff ir |
 | Clock nets above leaf level | M5/M6 partition, M6/M7 top | partition routed, but the check had not finished after 56 minutes and was stopped; top not routed | `scripts/layout_checks.sh` |
-| Top global route | no overflow | 5,694 in 2,711 gcells of the band's lower middle on the eighth placement (2,554 on the sixth), signals on M2 to M8 with M7 raised over the partitions; band centre line at 47 to 59% of its tracks | `runs/10_partition_signoff_and_top_repair.rst` |
+| Top global route | no overflow | 6,391 in 2,998 gcells at the middle channel's mouth on the ninth placement (5,694 on the eighth), signals on M2 to M8 with M7 raised over the partitions; band centre line at 49 to 64% of its tracks | `runs/11_top_repair_and_first_tree.rst` |
 
 ## Running it
 
