@@ -59,7 +59,7 @@ the project's sign-off. Only `SIGNOFF PASS` is signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI's checks (`scripts/ci_test.sh`): sign-off lock, design, bench and mutants at both levels, synthesis and short runs at 6 and 10 banks per partition, the partition's flow through placement with its floorplan check, and early sign-off of both levels |
+| `make test` | CI's checks (`scripts/ci_test.sh`): sign-off lock, design, bench, coverage and mutants at both levels, the partition's flow through placement with its floorplan check and timing, the top's synthesis, and early sign-off of both levels |
 | `make bench` | build the testbench and run all nine runs |
 | `make banks-check` | the same design at 6 and 10 banks per partition |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
