@@ -31,7 +31,7 @@ gave each figure; all figures come from commits up to the README's own.
 |---|---|---|---|
 | Vector accesses per thousand cycles | at least 2,000 | 2,000 | testbench `+test=workload` (signoff bench) |
 | Load latency, conflict-free | at most 10 cycles | 10 | testbench `+test=workload` |
-| Bench runs on the RTL | all pass | 9 of 9 at B = 8, 8 of 8 short runs at B = 6 and 10 | signoff bench, `make banks-check` |
+| Bench runs on the RTL | all pass | 9 of 9 at B = 8 (with the lane sweep); 8 of 8 short runs at B = 6 and 10 before the lane sweep and the error log change, not finished since | signoff bench, `make banks-check` |
 | Mutants | 26 of 30, 14 of 20 control | passed at both levels; top 28 of 30 after the lane sweep, survivors listed in `runs/05_mutants.rst` | signoff mutants |
 | Setup at SS with derates, partition placed | no worse than -47 ps | -1.7 ps setup, -5.4 ps hold (density 0.48 with the comb) | `runs/08_crossbar_comb_and_top_legal.rst` |
 | Setup and hold, partition after the tree | no worse than -47 ps, hold met | setup +2.6 ps, hold +9.9 ps against a 10 ps margin (flow figures, placement parasitics) | `runs/10_partition_signoff_and_top_repair.rst` |
