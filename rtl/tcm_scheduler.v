@@ -9,7 +9,6 @@ module tcm_scheduler #(
     parameter integer WORD_BITS = (BANKS_PER_PART > 8) ? 14 : 13
 ) (
     input  wire                         clk,
-    input  wire                         core_reset,
     input  wire                         reset_request,
     input  wire                         hash_skewed,
     input  wire                         inject_vector,
@@ -82,6 +81,24 @@ module tcm_scheduler #(
 
     assign advance = rq_ready;
 
+    // Core reset copies
+    // Each unit has its own copy of the top's core_reset register, loaded from
+    // reset_request in the same cycle, so that the copy stands among the
+    // unit's registers. The copy_ names keep synthesis from merging them.
+    reg copy_reset_request_q;
+    reg copy_reset_address_q;
+    reg copy_reset_match_q;
+    reg copy_reset_pass_q;
+    reg copy_reset_grant_q;
+
+    always @(posedge clk) begin
+        copy_reset_request_q <= reset_request;
+        copy_reset_address_q <= reset_request;
+        copy_reset_match_q <= reset_request;
+        copy_reset_pass_q <= reset_request;
+        copy_reset_grant_q <= reset_request;
+    end
+
     // RQ
     wire request_skewed;
     wire request_v0_valid;
@@ -105,7 +122,7 @@ module tcm_scheduler #(
         .WORD_BITS(WORD_BITS)
     ) u_request (
         .clk(clk),
-        .core_reset(core_reset),
+        .core_reset(copy_reset_request_q),
         .advance(advance),
         .hash_skewed(hash_skewed),
         .rq_v0_valid(rq_v0_valid),
@@ -167,7 +184,7 @@ module tcm_scheduler #(
         .WORD_BITS(WORD_BITS)
     ) u_address (
         .clk(clk),
-        .core_reset(core_reset),
+        .core_reset(copy_reset_address_q),
         .advance(advance),
         .hash_skewed(request_skewed),
         .inject_vector(inject_vector),
@@ -233,7 +250,7 @@ module tcm_scheduler #(
         .LOCAL_BITS(LOCAL_BITS)
     ) u_match (
         .clk(clk),
-        .core_reset(core_reset),
+        .core_reset(copy_reset_match_q),
         .advance(advance),
         .ag_lane_valid(address_lane_valid),
         .ag_lane_part(address_lane_part),
@@ -296,7 +313,7 @@ module tcm_scheduler #(
         .LOCAL_BITS(LOCAL_BITS)
     ) u_pass (
         .clk(clk),
-        .core_reset(core_reset),
+        .core_reset(copy_reset_pass_q),
         .advance(advance),
         .mx_lane_valid(match_lane_valid),
         .mx_lane_part(match_lane_part),
@@ -341,7 +358,7 @@ module tcm_scheduler #(
         .LOCAL_BITS(LOCAL_BITS)
     ) u_grant (
         .clk(clk),
-        .core_reset(core_reset),
+        .core_reset(copy_reset_grant_q),
         .reset_request(reset_request),
         .rq_ready(rq_ready),
         .rq_ready_next(rq_ready_next),

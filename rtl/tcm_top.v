@@ -106,6 +106,29 @@ module tcm_top #(
         part_reset_n <= ~core_reset;
     end
 
+    // Core reset copies
+    // Every unit takes core_reset from a copy of its own, loaded from
+    // reset_request in the same cycle. One register for the whole pipeline
+    // was placed at the reset pin and reached the band through a 250 ps
+    // buffer stage. The copy_ names keep synthesis from merging the copies.
+    reg copy_reset_west_q;
+    reg copy_reset_east_q;
+    reg copy_reset_merge_q;
+    reg copy_reset_scalar_q;
+    reg copy_reset_load_q;
+    reg copy_reset_dma_q;
+    reg copy_reset_port_q;
+
+    always @(posedge clk) begin
+        copy_reset_west_q <= reset_request;
+        copy_reset_east_q <= reset_request;
+        copy_reset_merge_q <= reset_request;
+        copy_reset_scalar_q <= reset_request;
+        copy_reset_load_q <= reset_request;
+        copy_reset_dma_q <= reset_request;
+        copy_reset_port_q <= reset_request;
+    end
+
     // registers
     wire hash_skewed;
     wire inject_vector;
@@ -160,7 +183,6 @@ module tcm_top #(
         .WORD_BITS(WORD_BITS)
     ) u_scheduler (
         .clk(clk),
-        .core_reset(core_reset),
         .reset_request(reset_request),
         .hash_skewed(hash_skewed),
         .inject_vector(inject_vector),
@@ -319,7 +341,7 @@ module tcm_top #(
 
     tcm_merge_column u_merge_west (
         .clk(clk),
-        .core_reset(core_reset),
+        .core_reset(copy_reset_west_q),
         .pass_first(pass_first),
         .pass_v0_load(pass_v0_load),
         .pass_v0_odd(pass_v0_odd),
@@ -335,7 +357,7 @@ module tcm_top #(
 
     tcm_merge_column u_merge_east (
         .clk(clk),
-        .core_reset(core_reset),
+        .core_reset(copy_reset_east_q),
         .pass_first(pass_first),
         .pass_v0_load(pass_v0_load),
         .pass_v0_odd(pass_v0_odd),
@@ -354,7 +376,7 @@ module tcm_top #(
         .LOCAL_BITS(LOCAL_BITS)
     ) u_merge (
         .clk(clk),
-        .core_reset(core_reset),
+        .core_reset(copy_reset_merge_q),
         .pass_last(pass_last),
         .pass_v0_load(pass_v0_load),
         .pass_v0_odd(pass_v0_odd),
@@ -391,7 +413,7 @@ module tcm_top #(
 
     tcm_scalar u_scalar (
         .clk(clk),
-        .core_reset(core_reset),
+        .core_reset(copy_reset_scalar_q),
         .sc_valid(sc_valid),
         .sc_write(sc_write),
         .sc_bank(sc_bank),
@@ -425,7 +447,7 @@ module tcm_top #(
         .LOCAL_BITS(LOCAL_BITS)
     ) u_load (
         .clk(clk),
-        .core_reset(core_reset),
+        .core_reset(copy_reset_load_q),
         .rq_ready_next(rq_ready_next),
         .token_valid(token_valid),
         .v0_load(v0_load),
@@ -477,7 +499,7 @@ module tcm_top #(
         .WORD_BITS(WORD_BITS)
     ) u_dma (
         .clk(clk),
-        .core_reset(core_reset),
+        .core_reset(copy_reset_dma_q),
         .cold_reset(cold_reset),
         .reset_request(reset_request),
         .hash_skewed(hash_skewed),
@@ -536,7 +558,7 @@ module tcm_top #(
         .rp_ack(rp_ack),
         .rp_rdata(rp_rdata),
         .clk(clk),
-        .core_reset(core_reset),
+        .core_reset(copy_reset_port_q),
         .cold_reset(cold_reset),
         .rp_reset_seen(rp_reset_seen),
         .access(access),
