@@ -118,6 +118,15 @@ set ::clock_tree_built 1
 source $::env(TCM_SDC)
 estimate_parasitics -placement
 
+# Slew with room for the route
+# The routed partition had 1,104 pins over the 90 ps limit at SS, because
+# routed wires come out longer than the placement's estimate and the flow
+# skips the repair after global route. A level can have the repair aim below
+# the limit by this percentage.
+if {[info exists ::env(TCM_SLEW_MARGIN)]} {
+    repair_design -slew_margin $::env(TCM_SLEW_MARGIN) -verbose
+}
+
 # The top's first tree left 1,619 setup misses down to -284 ps, and an
 # unbounded repair of those ran on for over ten minutes, so a level can bound
 # it.

@@ -24,3 +24,37 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 utl::info FLW 951 "Bank clock pins taken off the clock: [llength $::tcm_bank_clocks]"
+
+# Clock pin buffer
+# The specification drives every input with a BUFx2, clocks too. At the top
+# that BUFx2 drove the tree builder's root net across the die and took 370 ps
+# to the register tree's root. A level can place a strong buffer on the pin,
+# so that the BUFx2 sees one short net and the tree starts from the buffer.
+if {[info exists ::env(TCM_CLOCK_PIN_BUFFER)]} {
+    set port [$block findBTerm clk]
+    set port_net [$port getNet]
+    set loads [$port_net getITerms]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TCM_CLOCK_PIN_BUFFER)] clkbuf_pin_clk]
+    set net [odb::dbNet_create $block clknet_pin_clk]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $port_net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+
+    # On the lowest row, straight inside the pin
+    set pin_box [$port getBBox]
+    set core [$block getCoreArea]
+    set width [[$buffer getMaster] getWidth]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+    $buffer setLocation $x [$core yMin]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 956 "clk buffered at its pin by $::env(TCM_CLOCK_PIN_BUFFER), [llength $loads] loads moved"
+}

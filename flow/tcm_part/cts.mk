@@ -9,3 +9,10 @@ export TCM_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TCM_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TCM_FLOW)/post_cts.tcl
+
+# Margins for the route
+# The routed partition read 20 ps worse setup than the flow did after the
+# tree (-17.9 ps against +2.6 ps) and had 1,104 slew misses, so the repair
+# after the tree aims 20 ps and 30% inside the limits.
+export SETUP_SLACK_MARGIN = 20
+export TCM_SLEW_MARGIN = 30

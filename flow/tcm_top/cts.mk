@@ -17,6 +17,10 @@ export POST_CTS_TCL = $(TCM_FLOW)/post_cts.tcl
 # -obstruction_aware. So post_cts.tcl repairs the long clock nets itself and
 # moves their buffers off the keep-outs before legalizing.
 export CTS_ARGS = -sink_clustering_enable -obstruction_aware
+
+# The specification's BUFx2 on clk sees only this buffer's input, placed at
+# the pin (pre_cts.tcl).
+export TCM_CLOCK_PIN_BUFFER = BUFx24_ASAP7_75t_L
 export TCM_CLOCK_NET_KEEPOUTS = $(TCM_FLOW)/tcm_top/keepouts.tcl
 export TCM_CTS_REPAIR_ITERATIONS = 200
 export CTS_SNAPSHOTS = 1
