@@ -68,10 +68,13 @@ if {$repair} {
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    remove_fillers
 }
 
 if {$violations > 0 || $repair} {
+    # The fill goes in again at the end. Left in, it took the access points
+    # of a scan enable pin next to new slew buffers, on a net the ECO never
+    # touched, and the router stopped (DRT-1231).
+    remove_fillers
     global_route -start_incremental
 
     if {$repair} {

@@ -54,3 +54,19 @@ failing lane, at rows 0x55 and 0xaa, and the next draw (1,549 s) caught 28
 of 30 and all 20 control mutants, with 11 and 21 as above still alive. The
 ``tcm_merge_column.v`` survivor 5 was not drawn in either run, so whether
 that gap is closed is not known.
+
+Draw after the reset copies
+---------------------------
+
+Giving each unit its own copy of ``core_reset`` changed the top's draw again
+(``--only mutants -j 2``, 1,647 s, both items passed). Survivor 11 stays.
+Survivor 22 is the old 21 under a new number, AG's ``v0_store`` logic with
+its reset condition stuck at 0. Control survivor 111 holds the west column
+merge's reset copy (``copy_reset_west_q``) at 0, so that column's two pass
+delay lines are never reset. We think it is redundant too. A core reset
+holds ``reset_request`` for at least 8 cycles, and in that time the merge
+sees only empty passes, whose ``pass_first`` fills both three-cycle delay
+lines with the same values that the reset would load. This is reasoning
+only. No run or proof has shown that no bench input can tell the mutant
+apart, and the bench has no case that ends a core reset within three cycles
+of a pass, since the specification does not allow one.
