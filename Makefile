@@ -102,9 +102,23 @@ $(1)-eco: $(1)-route
 	@$(call stage,$(1),eco,$(call results,$(1))/5_route.odb,$(stamps)/route flow/extract.tcl flow/eco_route.tcl $(wildcard flow/$(1)/eco.tcl)) \
 	    $(MAKE) --no-print-directory $(1)-eco-run
 
+# The detailed router can stop on a pin of an untouched net that it finds no
+# access point for (DRT-1231). The ECO then runs again with that pin's net
+# rerouted too, up to three times.
 $(1)-eco-run:
 	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract)
-	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco)
+	rm -f $(call results,$(1))/5_eco_pins.txt
+	for attempt in 1 2 3; do \
+	    if $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco); then \
+	        break; \
+	    fi; \
+	    pin=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	        $(BUILD)/$(1)/logs/$(PLATFORM)/$(1)/base/5_5_eco.log | tail -1); \
+	    if [ -z "$$$$pin" ] || [ $$$$attempt -eq 3 ]; then \
+	        exit 1; \
+	    fi; \
+	    echo "$$$$pin" >> $(call results,$(1))/5_eco_pins.txt; \
+	done
 
 $(1)-final: $(1)-eco
 	@$(call stage,$(1),final,$(call results,$(1))/6_final.gds,$(stamps)/eco $(call route_hooks,$(1))) \

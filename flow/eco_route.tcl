@@ -33,6 +33,27 @@ proc report_nets {report} {
 lassign [report_nets $::env(REPORTS_DIR)/5_route_drc.rpt] violations names
 utl::info FLW 971 "Router report: $violations violations on [llength $names] signal nets"
 
+# Pins that an earlier try found no access point for, named by the Makefile
+set pin_list $::env(RESULTS_DIR)/5_eco_pins.txt
+if {[file exists $pin_list]} {
+    set stream [open $pin_list]
+    set pins [split [string trim [read $stream]] "\n"]
+    close $stream
+    foreach pin $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 980 "No instance for pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {[$net getName] ni $names} {
+            lappend names [$net getName]
+            incr violations
+        }
+    }
+    utl::info FLW 981 "Pins without an access point in an earlier try: [llength $pins]"
+}
+
 set level_eco $::env(TCM_FLOW)/$::env(DESIGN_NAME)/eco.tcl
 if {[file exists $level_eco]} {
     source $level_eco
