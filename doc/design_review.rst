@@ -315,21 +315,45 @@ Found during implementation
        net repair, and the repair after the first tree started at
        -283.8 ps (-130.5 ps in a run without the driving cell).
      - serious
-     - A strong buffer right at the ``clk`` pin, ahead of the planned
-       trunk. Not built yet.
-     - ``runs/11_top_repair_and_first_tree.rst`` (open)
+     - A BUFx24 at the ``clk`` pin (``TCM_CLOCK_PIN_BUFFER``), which
+       the BUFx2 now reaches in 32 ps. The planned trunk behind it is not
+       built.
+     - ``runs/12_reset_copies_and_clock_root.rst`` (open for the trunk)
    * - D12
      - One ``core_reset`` register drives the synchronous reset of the whole
        top pipeline. Its fanout tree put a 252 ps buffer stage ahead of the
        grant logic in one placement and missed setup by 184 ps.
      - serious
-     - Copies of the reset register near their loads, as the request
-       registers have. Not done yet.
-     - ``runs/11_top_repair_and_first_tree.rst`` (open)
+     - Twelve copies of the register, one a unit, loaded in the same
+       cycle. The tenth placement's worst GR and DMA paths no longer
+       start at a reset register (GR -37.1 ps, DMA -51.0 ps).
+     - ``runs/12_reset_copies_and_clock_root.rst``
    * - D13
      - The top's first clock tree clocks the registers 81 to 948 ps after
        the pin, against 595 ps, with 370 ps from the pin to the register
        tree's root.
      - serious
-     - The planned trunk from the southeast corner. Not built yet.
-     - ``runs/11_top_repair_and_first_tree.rst`` (open)
+     - The tree builder takes the twelve clock gates and the partitions
+       for macros and delays the register tree to match the deepest of
+       them by 140 to 510 ps of delay buffers. A strong pin buffer, larger
+       sink clusters, longer buffer spacing, gate copies of at most 200
+       flops and the partitions off the tree all left the registers'
+       median between 866 and 951 ps. The gated subtrees need to be built
+       first and their gates hung on the register tree as ordinary sinks,
+       or the trunk built by hand. Not done yet.
+     - ``runs/11_top_repair_and_first_tree.rst``,
+       ``runs/12_reset_copies_and_clock_root.rst`` (open)
+   * - D14
+     - Half of each column merge's 1,056 data registers were placed in the
+       other side strip, beside the load logic of the slot whose pins are
+       on that half of the north edge. The partition pins then drive a
+       cross-die net inside the merge cycle, which has 235 ps after the
+       partition's output delay, and its buffers crowd the middle
+       channel's mouth.
+     - serious
+     - Holding the registers in their own strips moved the crossing into
+       LD and made it far worse (-1,178.9 ps legalized, the repair stuck
+       at -329.7 ps), so it is not in the flow. The crossing has to happen
+       in the band, with LD's logic placed along the band near its
+       ``ld_*`` pins. Open.
+     - ``runs/12_reset_copies_and_clock_root.rst`` (open)

@@ -193,6 +193,14 @@ into the core domain, and ``cold_reset`` is high while both are seen asserted.
 The partitions get ``rst_n`` from a register at the top, one cycle after
 ``core_reset``.
 
+Every unit of the top pipeline (RQ, AG, MX, RC, GR, both column merges, the
+band's merge, LD, DMA, the scalar slot and the register port's core side)
+takes ``core_reset`` from a copy of its own. Each copy loads
+``reset_request`` in the same cycle as ``core_reset`` does, so all of them
+are equal, and each stands among its unit's registers. With one register
+the synchronous reset reached the band through a 250 ps buffer stage from
+the reset pin's corner.
+
 The register port's core side raises its acknowledge, and so takes the
 register access, only while neither ``core_reset`` nor the synchronized
 ``rst_rp_n`` is asserted. The clk_rp side's own reset acts two ``clk_rp``

@@ -51,6 +51,13 @@ marker count. Areas are cell areas without macros.
 40  ``tcm_top`` first tree, driven     cts        -283.8  -255,162.1  n/a      n/a        n/a     n/a       n/a
 41  ``tcm_top`` first tree             cts        -64.9   -137,945.7  -118.1   n/a        n/a     72,654*   n/a
 42  ``tcm_top`` global route, ninth    groute     n/a     n/a         n/a      6,391      n/a     n/a       n/a
+43  ``tcm_top`` column merges held     placement  -1179   -622,315.2  n/a      n/a        n/a     n/a       n/a
+44  ``tcm_top`` tenth, legalized       placement  -487.1  -44,790.1   n/a      n/a        n/a     n/a       n/a
+45  ``tcm_top`` tenth, repaired        placement  -189.1  -14,918.8   -0.1     n/a        n/a     n/a       n/a
+46  ``tcm_part`` tree, slew margin     cts        +19.6   n/a         +9.9     n/a        n/a     n/a       n/a
+47  ``tcm_part`` detailed route        droute     n/a     n/a         n/a      0          2       n/a       n/a
+48  ``tcm_part`` ECO, second try       droute     n/a     n/a         n/a      n/a        0       n/a       n/a
+49  ``tcm_part`` second sign-off       finish     -7.2    -7.2        +3.7     n/a        0       3,741.3   n/a
 ==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
@@ -90,6 +97,12 @@ and 41 give the repair's starting point after the tree, and row 41's setup
 figure is where the bounded repair stood when it was stopped, with hold its
 starting point. Row 41 ran without the clock pins' driving cell, which the
 specification requires, so it is better than the specification's case. Areas marked * include the macros.
+
+Rows 43 to 49 are in *Reset copies, column merge placement and the top's
+clock root*. Row 43 was stopped in its repair at -329.7 ps, and its figures
+are the legalized ones. Row 49's WNS and TNS are sign-off's setup at SS, its
+hold the flow's fast-corner figure from the extracted route, and its area
+sign-off's cell area without the banks.
 
 Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
 placement* (row 4), *Other bank counts*, and *Top placement and global route*

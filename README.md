@@ -11,19 +11,21 @@ load data ten ready cycles later. Vector data lives in 32 banks
 pipeline, four scalar banks, a 128-bit DMA write port and a register port on
 its own clock.
 
-![Top, ninth placement, repaired](runs/pictures/tcm_top_place11.png)
+![Top, tenth placement, repaired](runs/pictures/tcm_top_place12.png)
 
 **Status: not signed off.** The partition is routed, has a GDS and has had
-its first full `signoff run`: 25 checks pass, and setup (-17.9 ps at SS on
-three endpoints) and slew (1,104 pins over 90 ps) fail and stand in
-`signoff/pending` (`runs/10_partition_signoff_and_top_repair.rst`). The top's
-ninth placement, with signal wires estimated on M5 and slew repaired after
-legalization, comes within 1 ps of its placed target (-48.0 ps against
--47 ps). Its first clock tree is built but far over the insertion budget
-(register clock arrivals up to 948 ps against 595 ps), and the top has no
-route, GDS or full `signoff run` yet
-(`runs/11_top_repair_and_first_tree.rst`). The table below says which run
-gave each figure; all figures come from commits up to the README's own.
+its second full `signoff run` after a slew repair with margin after the
+tree: 25 checks pass, and setup (-7.2 ps at SS on one endpoint) and slew
+(129 pins over 90 ps) fail and stand in `signoff/pending`. The top's tenth
+placement, with a copy of the core reset register in every unit, misses
+its placed target by 142 ps (-189.1 ps against -47 ps) on the column
+merges' cross-die path (review D14). Its clock tree is not in the flow: in
+every variant tried, the tree builder delays the register tree to match
+the clock gates' subtrees, and registers are clocked about 870 to 950 ps
+after the pin against 595 ps (review D13). The top has no route, GDS or
+full `signoff run` yet (`runs/12_reset_copies_and_clock_root.rst`). The
+table below says which run gave each figure; all figures come from commits
+up to the README's own.
 
 ## Targets
 
@@ -32,20 +34,20 @@ gave each figure; all figures come from commits up to the README's own.
 | Vector accesses per thousand cycles | at least 2,000 | 2,000 | testbench `+test=workload` (signoff bench) |
 | Load latency, conflict-free | at most 10 cycles | 10 | testbench `+test=workload` |
 | Bench runs on the RTL | all pass | 9 of 9 at B = 8 (with the lane sweep); 8 of 8 short runs at B = 6 and 10 before the lane sweep and the error log change, not finished since | signoff bench, `make banks-check` |
-| Mutants | 26 of 30, 14 of 20 control | passed at both levels; top 28 of 30 after the lane sweep, survivors listed in `runs/05_mutants.rst` | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 control | passed at both levels; top passed after the reset copies with survivors 11, 22 and control 111, listed in `runs/05_mutants.rst` | signoff mutants |
 | Setup at SS with derates, partition placed | no worse than -47 ps | -1.7 ps setup, -5.4 ps hold (density 0.48 with the comb) | `runs/08_crossbar_comb_and_top_legal.rst` |
-| Setup and hold, partition after the tree | no worse than -47 ps, hold met | setup +2.6 ps, hold +9.9 ps against a 10 ps margin (flow figures, placement parasitics) | `runs/10_partition_signoff_and_top_repair.rst` |
-| Partition detailed route | no violations | 4 after 21 passes (68 min), 0 after the route ECO | `runs/10_partition_signoff_and_top_repair.rst` |
-| Partition sign-off | SIGNOFF PASS | 25 checks pass; slack (-17.9 ps setup at SS) and electrical (1,104 slew misses) fail, both pending | `signoff run signoff/tcm_part.toml --record`, `runs/10_partition_signoff_and_top_repair.rst` |
-| Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG +4.7, MX +4.0, RC +0.8, GR +0.7 ps placed and repaired (ninth placement) | `runs/11_top_repair_and_first_tree.rst` |
-| Setup at SS with derates, top whole | no worse than -47 ps | -48.0 ps placed and repaired (MG -48.0, out of the partitions -48.0, LD +23.1), RTL before the error log change; -184.0 ps with it, on `core_reset`'s fanout | `runs/11_top_repair_and_first_tree.rst` |
+| Setup and hold, partition after the tree | no worse than -47 ps, hold met | setup +19.6 ps against a 20 ps margin, hold +9.9 ps against 10 ps (flow figures, placement parasitics) | `runs/12_reset_copies_and_clock_root.rst` |
+| Partition detailed route | no violations | 2 after the route with slew margin (75 min), 0 after the route ECO (second try) | `runs/12_reset_copies_and_clock_root.rst` |
+| Partition sign-off | SIGNOFF PASS | 25 checks pass; slack (-7.2 ps setup at SS, one endpoint) and electrical (129 slew misses at SS) fail, both pending; record to be renewed | `signoff run signoff/tcm_part.toml`, `runs/12_reset_copies_and_clock_root.rst` |
+| Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG -32.3, MX -51.0, RC +12.8, GR -37.1 ps placed and repaired (tenth placement); AG +4.7, MX +4.0, RC +0.8, GR +0.7 on the ninth | `runs/12_reset_copies_and_clock_root.rst` |
+| Setup at SS with derates, top whole | no worse than -47 ps | -189.1 ps placed and repaired (MG -189.1, LD -70.1, DMA -51.0), tenth placement with the reset copies; -48.0 ps on the ninth, before the error log change | `runs/12_reset_copies_and_clock_root.rst` |
 | Top cells at synthesis | 51,000 logic cells (1.5 x 34,000) | 73,304 after the split merge (78,399 in all), open | signoff size (`--only size` on the fifth placement's netlist) |
 | Partition cells at synthesis | 72,000 logic cells (1.5 x 48,000) | 17,098 | signoff size |
 | SLVT share per level | at most 35% | partition 14.3% routed, top 5.1% after resize | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | signoff coverage, `doc/coverage.rst` |
 | Control outputs after reset | none unknown | none unknown | `scripts/reset_x_check.sh`, `doc/checks.rst` |
 | Scan chains shift | every chain | 8 of 8 partition chains (placed and after the tree), 88 of 88 top chains (global placement) | `scripts/scan_shift.sh`, `doc/checks.rst` |
-| Insertion delay, skew | 595 ps, 100 ps | partition alone: skew 81 ps setup, 111 ps hold (flow's final report); top's first tree: register clock arrivals 81 to 948 ps (median 771), partition pins 505 to 593 ps, not measured flat | `runs/11_top_repair_and_first_tree.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | partition alone: skew 81 ps setup, 111 ps hold (flow's final report); top tree variants without repair: register clock arrivals 122 ps to about 1,070 ps, median 866 to 951 ps, partition pins 628 to 714 ps; not measured flat | `runs/12_reset_copies_and_clock_root.rst` |
 | Static IR drop (partition 0.5%, top 2.0%) | 2.5% per rail | partition passes sign-off's ir check with ideal supplies at its M6 pins; combined drop not run | signoff ir |
 | Clock nets above leaf level | M5/M6 partition, M6/M7 top | partition routed, but the check had not finished after 56 minutes and was stopped; top not routed | `scripts/layout_checks.sh` |
 | Top global route | no overflow | 6,391 in 2,998 gcells at the middle channel's mouth on the ninth placement (5,694 on the eighth), signals on M2 to M8 with M7 raised over the partitions; band centre line at 49 to 64% of its tracks | `runs/11_top_repair_and_first_tree.rst` |
@@ -92,12 +94,14 @@ the project's sign-off. Only `SIGNOFF PASS` is signed off.
 
 Every sign-off miss stands in `signoff/pending` with its figure: the top's
 size (its register count, with four request copies), and the partition's
-setup and slew after the route. An electrical repair in the route ECO mended
-a quarter of the slew misses but cost 4 ps of setup, so it is not switched
-on. The top's placement misses by 1 ps, and with the error log change by
-184 ps on `core_reset`'s fanout, which needs its own copies. The top's clock
-tree needs the planned trunk: its first tree spends 370 ps from the pin to
-the register tree's root and about 400 ps in ten BUFx24 levels. The top's global route overflow,
-route and GDS with the routed partition's views, its full sign-off, flat
-timing, insertion and skew across both levels and the combined IR drop are
-not done. RTL is not frozen.
+setup and slew after the route. The top's placement misses by 142 ps
+because half of each column merge's registers end up in the other strip,
+so a partition pin drives a net across the die inside the merge cycle;
+holding the registers in their strips moved the crossing into LD and was
+worse (review D14). The top's clock tree needs its gated subtrees built
+first, or a hand-built trunk, since the tree builder delays the register
+tree to match the clock gates (review D13). The top's global route
+overflow, route and GDS with the routed partition's views, its full
+sign-off, flat timing, insertion and skew across both levels and the
+combined IR drop are not done. The 6 and 10 bank short runs have not been
+rerun since the error log change. RTL is not frozen.
