@@ -95,7 +95,9 @@ more. GR's worst path now runs from the pass counter to ``grant_q[110]``.
 The worst path of all is again MG, from ``u_part_sw`` to
 ``u_merge_west.data_q[956]``, the cross-die net of review D14, and the
 placement misses its -47 ps target by 142 ps. The picture is
-``pictures/tcm_top_place12.png``. No global route was run on it.
+``pictures/tcm_top_place12.png``. A global route on it was started and
+stopped after about ten minutes to free the cores for a CI run, so none
+finished.
 
 Top clock root
 --------------
@@ -172,6 +174,32 @@ running build. Its tree and global route databases had the same checksums
 as the first (``fd9d0466297e07c86307`` and ``ce4f32ec267557d36620`` in the
 flow's log), so it was stopped and the stage stamps were written again
 with ``flow/stage.sh`` for the first route's result.
+
+Electrical repair in the ECO, again
+-----------------------------------
+
+With only one setup miss and 129 slew misses left, we tried the ECO's
+electrical repair once more, in a scratch copy of the partition
+(``eco_repair`` set in a copy of ``flow/tcm_part/eco.tcl``). On the
+extracted route it saw exactly what sign-off had seen, -7.2 ps and 129
+slew misses. ``repair_design`` worked from wire load models (EST-0027) and
+found only 14 slew misses, the setup repair resized two cells, and the hold
+repair added 132 buffers against the 10 ps margin. 296 nets were rerouted,
+and the route went from 1,163 markers to 0. Measured on the result after a
+fresh extraction (``eco_measure.tcl`` in the scratch folder, the same
+reading as the ECO's own):
+
+=====================  ============  ============
+Partition              flow result   with repair
+=====================  ============  ============
+setup at SS, ps        -7.2          +2.3
+hold at FF, ps         +3.7          +9.7
+slew misses at SS      129           213
+=====================  ============  ============
+
+Setup would pass, but slew gets worse, so the repair stays off. A repair
+that sees the routed parasitics, or estimates from the global route, is
+the next thing to try.
 
 What failed or was not run
 --------------------------
