@@ -338,7 +338,9 @@ Found during implementation
        them by 140 to 510 ps of delay buffers. A strong pin buffer, larger
        sink clusters, longer buffer spacing, gate copies of at most 200
        flops and the partitions off the tree all left the registers'
-       median between 866 and 951 ps. The gated subtrees need to be built
+       median between 866 and 951 ps. Without the balance
+       (``-no_insertion_delay``) the gated registers came up to 570 ps
+       after the ungated ones. The gated subtrees need to be built
        first and their gates hung on the register tree as ordinary sinks,
        or the trunk built by hand. Not done yet.
      - ``runs/11_top_repair_and_first_tree.rst``,

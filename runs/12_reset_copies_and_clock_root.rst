@@ -118,6 +118,7 @@ c     a, sink clusters of 60 within 80 um             122, 870, 976            6
 d     a, clock gates copied for at most 200 flops     122, 920, 1,026          635 to 714
 e     a, ``-distance_between_buffers 120``            122, 896, 1,073          640 to 675
 f     e, partition clock pins off the tree            122, 951, 1,065          n/a
+g     e, ``-no_insertion_delay``                      111, 811, 1,302          618 to 722
 ====  ==============================================  =======================  ===============
 
 The pin buffer works as meant, since the BUFx2 now reaches it in 32 ps.
@@ -144,7 +145,12 @@ gates' subtrees do, and copying the gates (run d) did not help either. The
 next step is to build the gated subtrees first and hang their gates on the
 register tree as ordinary sinks, as ``post_cts.tcl`` does for the banks, or
 to build the trunk by hand and give the tree builder only the tap nets
-(review D13). The pin buffer is in the flow (``TCM_CLOCK_PIN_BUFFER`` in
+(review D13). Run g shows the other side of it. Without the balance the
+delay buffers go, and ungated registers are clocked about 730 ps after the
+pin, but the gated ones come up to 570 ps later. Its path also shows the
+trunk's cost, 400 ps from the pin to the tree's root at the band's mouth
+through four BUFx12f wire buffers, one of them driving 169 ps of wire. The
+pin buffer is in the flow (``TCM_CLOCK_PIN_BUFFER`` in
 ``flow/tcm_top/cts.mk``). The gate copies are not.
 
 Partition with slew margin
