@@ -207,6 +207,31 @@ Setup would pass, but slew gets worse, so the repair stays off. A repair
 that sees the routed parasitics, or estimates from the global route, is
 the next thing to try.
 
+Partition sign-off
+------------------
+
+``signoff run signoff/tcm_part.toml`` on the new GDS passed 25 checks, left
+slack and electrical open against their pending rows, and failed only its
+record, since the cell area had grown from 3,616.2 to 3,741.3 um2 with the
+slew buffers. ``signoff run signoff/tcm_part.toml -j 4 --record`` renewed
+``signoff.csv`` and ended open::
+
+    OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 129 pins over; worst _31641_/A1 0.1093 ns (at most 0.09)
+    OPEN  slack        35 of 36 items passed
+        fail setup/func/SS: -0.007176 ns (at least 0), g_bank[2].u_bank.u_ram/rd_out[10]
+             to u_lane_select.po_error[58]$_DFF_P_/D; 1 of 5404 endpoints miss
+    SIGNOFF OPEN tcm_part (not signed off): 25 passed; open: slack, electrical
+
+===================  ===============  ===============
+Partition            first sign-off   second sign-off
+===================  ===============  ===============
+setup at SS          -17.9 ps, 3      -7.2 ps, 1
+slew misses at SS    1,104            129
+worst slew at SS     144 ps           109 ps
+cell area            3,616.2 um2      3,741.3 um2
+===================  ===============  ===============
+
 What failed or was not run
 --------------------------
 

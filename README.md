@@ -38,7 +38,7 @@ up to the README's own.
 | Setup at SS with derates, partition placed | no worse than -47 ps | -1.7 ps setup, -5.4 ps hold (density 0.48 with the comb) | `runs/08_crossbar_comb_and_top_legal.rst` |
 | Setup and hold, partition after the tree | no worse than -47 ps, hold met | setup +19.6 ps against a 20 ps margin, hold +9.9 ps against 10 ps (flow figures, placement parasitics) | `runs/12_reset_copies_and_clock_root.rst` |
 | Partition detailed route | no violations | 2 after the route with slew margin (75 min), 0 after the route ECO (second try) | `runs/12_reset_copies_and_clock_root.rst` |
-| Partition sign-off | SIGNOFF PASS | 25 checks pass; slack (-7.2 ps setup at SS, one endpoint) and electrical (129 slew misses at SS) fail, both pending; record to be renewed | `signoff run signoff/tcm_part.toml`, `runs/12_reset_copies_and_clock_root.rst` |
+| Partition sign-off | SIGNOFF PASS | 25 checks pass; slack (-7.2 ps setup at SS, one endpoint) and electrical (129 slew misses at SS) stand open in pending | `signoff run signoff/tcm_part.toml -j 4 --record`, `runs/12_reset_copies_and_clock_root.rst` |
 | Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG -32.3, MX -51.0, RC +12.8, GR -37.1 ps placed and repaired (tenth placement); AG +4.7, MX +4.0, RC +0.8, GR +0.7 on the ninth | `runs/12_reset_copies_and_clock_root.rst` |
 | Setup at SS with derates, top whole | no worse than -47 ps | -189.1 ps placed and repaired (MG -189.1, LD -70.1, DMA -51.0), tenth placement with the reset copies; -48.0 ps on the ninth, before the error log change | `runs/12_reset_copies_and_clock_root.rst` |
 | Top cells at synthesis | 51,000 logic cells (1.5 x 34,000) | 73,304 after the split merge (78,399 in all), open | signoff size (`--only size` on the fifth placement's netlist) |
