@@ -203,9 +203,17 @@ hold at FF, ps         +3.7          +9.7
 slew misses at SS      129           213
 =====================  ============  ============
 
-Setup would pass, but slew gets worse, so the repair stays off. A repair
-that sees the routed parasitics, or estimates from the global route, is
-the next thing to try.
+The table's right column is the first try.
+
+Setup would pass, but slew gets worse, so the repair stays off. A second
+try in the same scratch copy estimated the parasitics from the incremental
+global route before ``repair_design`` and gave it a 20% slew margin. It
+found 44 slew misses and 29 setup endpoints, added 27 buffers and 144 hold
+buffers, rerouted 339 nets (1,181 markers, then 0) and measured +2.8 ps
+setup, +5.6 ps hold and 49 slew misses. That is better on both counts than
+the flow's result, but it still misses slew, and there was no time left in
+the session to run it through the flow, the finish and sign-off, so it is
+not switched on either.
 
 Partition sign-off
 ------------------

@@ -59,6 +59,7 @@ marker count. Areas are cell areas without macros.
 48  ``tcm_part`` ECO, second try       droute     n/a     n/a         n/a      n/a        0       n/a       n/a
 49  ``tcm_part`` second sign-off       finish     -7.2    -7.2        +3.7     n/a        0       3,741.3   n/a
 50  ``tcm_part`` electrical ECO 2      droute     +2.3    0.0         +9.7     n/a        0       n/a       n/a
+51  ``tcm_part`` electrical ECO 3      droute     +2.8    0.0         +5.6     n/a        0       n/a       n/a
 ==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
@@ -99,12 +100,14 @@ figure is where the bounded repair stood when it was stopped, with hold its
 starting point. Row 41 ran without the clock pins' driving cell, which the
 specification requires, so it is better than the specification's case. Areas marked * include the macros.
 
-Rows 43 to 50 are in *Reset copies, column merge placement and the top's
+Rows 43 to 51 are in *Reset copies, column merge placement and the top's
 clock root*. Row 43 was stopped in its repair at -329.7 ps, and its figures
 are the legalized ones. Row 49's WNS and TNS are sign-off's setup at SS, its
 hold the flow's fast-corner figure from the extracted route, and its area
 sign-off's cell area without the banks. Row 50 was a scratch run and is not
-in the flow; it left 213 slew misses at SS against row 49's 129.
+in the flow; it left 213 slew misses at SS against row 49's 129. Row 51,
+also scratch, estimated the parasitics from the global route first and
+left 49.
 
 Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
 placement* (row 4), *Other bank counts*, and *Top placement and global route*
