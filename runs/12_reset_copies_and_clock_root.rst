@@ -196,14 +196,12 @@ fresh extraction (``eco_measure.tcl`` in the scratch folder, the same
 reading as the ECO's own):
 
 =====================  ============  ============
-Partition              flow result   with repair
+Partition              flow result   first try
 =====================  ============  ============
 setup at SS, ps        -7.2          +2.3
 hold at FF, ps         +3.7          +9.7
 slew misses at SS      129           213
 =====================  ============  ============
-
-The table's right column is the first try.
 
 Setup would pass, but slew gets worse, so the repair stays off. A second
 try in the same scratch copy estimated the parasitics from the incremental
