@@ -26,6 +26,17 @@ At 6 and 10 the hash divides by N = 24 or 40, and a word address at or above
 R names the word R lower. The bench's model uses the interface document's
 rule for both, and the random and DMA runs touch addresses above R.
 
+Rerun after the reset copies
+----------------------------
+
+``make banks-check`` ran again on commit 480283a's RTL and later, which has
+the error log's later search, the lane sweep in the registers run and the
+core reset copies. Synthesis gave the same coarse counts as before the
+copies (part 3,505 and 4,245, top 24,881 and 27,385 at B = 6 and 10),
+since this check's plain synthesis merges equal registers, and
+all 16 short runs passed, with the gather mean at 3.26 passes at B = 10.
+The bench builds took about an hour on a loaded machine.
+
 Not checked
 -----------
 

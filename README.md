@@ -33,7 +33,7 @@ up to the README's own.
 |---|---|---|---|
 | Vector accesses per thousand cycles | at least 2,000 | 2,000 | testbench `+test=workload` (signoff bench) |
 | Load latency, conflict-free | at most 10 cycles | 10 | testbench `+test=workload` |
-| Bench runs on the RTL | all pass | 9 of 9 at B = 8 (with the lane sweep); 8 of 8 short runs at B = 6 and 10 before the lane sweep and the error log change, not finished since | signoff bench, `make banks-check` |
+| Bench runs on the RTL | all pass | 13 of 13 bench items at B = 8 with the reset copies; 16 of 16 short runs at B = 6 and 10 | signoff bench, `make banks-check` (`runs/03_other_bank_counts.rst`) |
 | Mutants | 26 of 30, 14 of 20 control | passed at both levels; top passed after the reset copies with survivors 11, 22 and control 111, listed in `runs/05_mutants.rst` | signoff mutants |
 | Setup at SS with derates, partition placed | no worse than -47 ps | -1.7 ps setup, -5.4 ps hold (density 0.48 with the comb) | `runs/08_crossbar_comb_and_top_legal.rst` |
 | Setup and hold, partition after the tree | no worse than -47 ps, hold met | setup +19.6 ps against a 20 ps margin, hold +9.9 ps against 10 ps (flow figures, placement parasitics) | `runs/12_reset_copies_and_clock_root.rst` |
@@ -103,5 +103,4 @@ first, or a hand-built trunk, since the tree builder delays the register
 tree to match the clock gates (review D13). The top's global route
 overflow, route and GDS with the routed partition's views, its full
 sign-off, flat timing, insertion and skew across both levels and the
-combined IR drop are not done. The 6 and 10 bank short runs have not been
-rerun since the error log change. RTL is not frozen.
+combined IR drop are not done. RTL is not frozen.
