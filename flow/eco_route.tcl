@@ -73,7 +73,19 @@ proc net_pins {block} {
     return $pins
 }
 
-set repair [expr {[info exists eco_repair] && $eco_repair}]
+# A level may set TCM_ECO_ITERATIONS to 0 to take the router's result as it
+# stands, as the top's first full pass does while its violations are counted
+# in tens of thousands and a reroute of their nets would be a full route.
+set iterations 10
+if {[info exists ::env(TCM_ECO_ITERATIONS)]} {
+    set iterations $::env(TCM_ECO_ITERATIONS)
+}
+if {$iterations == 0} {
+    utl::info FLW 982 "Route ECO left out: the router's result stands"
+    set violations 0
+}
+
+set repair [expr {[info exists eco_repair] && $eco_repair && $iterations > 0}]
 if {$repair} {
     set ::clock_tree_built 1
     source $::env(TCM_SDC)
@@ -139,10 +151,6 @@ if {$violations > 0 || $repair} {
     }
 
     # A second round reroutes the nets of the markers that the first left.
-    set iterations 10
-    if {[info exists ::env(TCM_ECO_ITERATIONS)]} {
-        set iterations $::env(TCM_ECO_ITERATIONS)
-    }
     set_propagated_clock [all_clocks]
     foreach round {1 2} {
         if {$round > 1} {
