@@ -363,5 +363,11 @@ Found during implementation
        ``v1_odd_r``, the select of 512 halfword rotate muxes, and crossed
        the die through three runs of wire buffers. Copies of the rotate
        selects, one for each group of lanes, are the next change to try
-       together with the strip hold. Open.
-     - ``runs/12_reset_copies_and_clock_root.rst`` (open)
+       together with the strip hold. A trial of one copy for each load
+       lane, held under its lane, fixed the select, and its repair reached
+       -57.4 ps, but moving the repair's buffers off the partitions took it
+       back to -196.9 ps through two long unbuffered wires. The crossing
+       lane sets should turn in their own strip, where buffers may stand.
+       Open.
+     - ``runs/12_reset_copies_and_clock_root.rst``,
+       ``runs/14_top_route_and_select_copies.rst`` (open)

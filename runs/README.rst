@@ -71,6 +71,10 @@ marker count. Areas are cell areas without macros.
 60  ``tcm_top`` hold with HB cells     cts        -180.8  -67,173.4   -88.1    n/a        n/a     n/a       n/a
 61  ``tcm_part`` fourth sign-off       finish     +2.1    0.0         +5.7     n/a        0       3,761     n/a
 62  ``tcm_top`` tree, hold with HB     cts        -177.2  -167,600.4  -89.2    n/a        n/a     n/a       n/a
+63  ``tcm_top`` global route, third    groute     n/a     n/a         n/a      0          n/a     n/a       n/a
+64  ``tcm_top`` first detailed route   droute     n/a     n/a         n/a      n/a        61,710  n/a       n/a
+65  ``tcm_top`` select copies, held    placement  -929.5  -201,106.5  n/a      n/a        n/a     n/a       n/a
+66  ``tcm_top`` copies under lanes     placement  -196.9  -21,304.4   -0.3     n/a        n/a     71,815*   n/a
 ==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
@@ -130,6 +134,12 @@ figure is the flow's estimate. Rows 56 and 57 are scratch runs, not in the
 flow, with figures before any repair. Row 60 is a scratch hold pass on row
 55's database, timed at placement with M6 clock wires, whose setup TNS
 there is also at placement.
+
+Rows 63 to 66 are in *The top's first detailed route, and rotate select
+copies*. Row 64's DRC count is the router's after its second iteration.
+Rows 65 and 66 are trials on the branch named there, not in the flow. Row
+65 was stopped in its repair at -304.4 ps, and its figures are the
+legalized ones.
 
 Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
 placement* (row 4), *Other bank counts*, and *Top placement and global route*

@@ -11,7 +11,7 @@ load data ten ready cycles later. Vector data lives in 32 banks
 pipeline, four scalar banks, a 128-bit DMA write port and a register port on
 its own clock.
 
-![Top, tenth placement after the clock tree and global route](runs/pictures/tcm_top_groute13.png)
+![Top after its first detailed route](runs/pictures/tcm_top_route14.png)
 
 **Status: not signed off.** The partition is routed, has a GDS and has had
 its fourth full `signoff run`, with a strong buffer at its clock pin and a
@@ -19,19 +19,19 @@ route ECO that repairs slew, setup and hold. It ends `SIGNOFF OPEN`: 27
 checks pass, setup is met (+2.1 ps at SS), and only slew is open, with 78
 pins over 90 ps at SS (worst 117.4 ps) in `signoff/pending`. The top's
 tenth placement misses its placed target by 142 ps (-189.1 ps against
--47 ps) on the column merges' cross-die path (review D14). Its clock tree
-is now in the flow. It clocks the registers at a median of 694 ps against
-595 ps, and setup stands at -177.2 ps after the tree's repair. Hold was
-not repaired in that run, since about 20,700 endpoints miss hold and the
-repair, run together with setup, ran out of buffers (review D13). The flow
-now repairs hold in a pass of its own with the platform's HB delay cells,
-which took hold from -117.8 ps and TNS -553,957 ps to -89.2 ps and
--52,931 ps. The top's global route, run on the tree before hold repair,
-ended without overflow. Its detailed route was stopped in its first
-iteration, at 32 GB, to keep the machine's memory for the partition, so the
-top has no GDS or full `signoff run` yet
-(`runs/13_route_eco_and_top_tree.rst`). The table below says which run gave
-each figure; all figures come from commits up to the README's own.
+-47 ps) on the column merges' cross-die path (review D14). A trial with a
+copy of the rotate select for every load lane reached -57.4 ps in its
+repair but -196.9 ps after the repair's buffers were moved off the
+partitions, so it is not in the flow. The top's clock tree is in the flow.
+It clocks the registers at a median of 694 ps against 595 ps, setup stands
+at -177.2 ps after the tree's repair, and hold at -89.2 ps (TNS -52,931 ps)
+after a pass of its own with the platform's HB delay cells (review D13).
+On that tree the top's global route ends without overflow, and its first
+detailed route, stopped after two iterations as a first pass, left
+61,710 violations (146,568 after the first). The top has no GDS or
+full `signoff run` yet (`runs/14_top_route_and_select_copies.rst`). The
+table below says which run gave each figure; all figures come from commits
+up to the README's own.
 
 ## Targets
 
@@ -46,7 +46,7 @@ each figure; all figures come from commits up to the README's own.
 | Partition detailed route | no violations | 2 after the route with slew margin (75 min), 0 after the route ECO with repair (one round) | `runs/12_reset_copies_and_clock_root.rst`, `runs/13_route_eco_and_top_tree.rst` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, setup +2.1 ps and hold +5.7 ps at sign-off; electrical open with 78 slew misses at SS (worst 117.4 ps, 34 on scan enable pins), 21 at TT, 17 at FF | `signoff run signoff/tcm_part.toml -j 4`, `runs/13_route_eco_and_top_tree.rst` |
 | Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG -32.3, MX -51.0, RC +12.8, GR -37.1 ps placed and repaired (tenth placement); AG +4.7, MX +4.0, RC +0.8, GR +0.7 on the ninth | `runs/12_reset_copies_and_clock_root.rst` |
-| Setup at SS with derates, top whole | no worse than -47 ps | -189.1 ps placed and repaired (MG -189.1, LD -70.1, DMA -51.0), tenth placement with the reset copies; -48.0 ps on the ninth, before the error log change | `runs/12_reset_copies_and_clock_root.rst` |
+| Setup at SS with derates, top whole | no worse than -47 ps | -189.1 ps placed and repaired (MG -189.1, LD -70.1, DMA -51.0), tenth placement with the reset copies; -48.0 ps on the ninth, before the error log change; -196.9 ps on a trial with rotate select copies, not in the flow | `runs/12_reset_copies_and_clock_root.rst`, `runs/14_top_route_and_select_copies.rst` |
 | Setup and hold, top after the tree | no worse than -47 ps, hold met | setup -177.2 ps after the repair (1,098 endpoints, worst `dma_valid` to `u_dma.idle`); hold -89.2 ps, TNS -52,931 ps after its own pass with HB delay cells (flow estimates) | `make tcm_top-cts`, `runs/13_route_eco_and_top_tree.rst` |
 | Top cells at synthesis | 51,000 logic cells (1.5 x 34,000) | 73,304 after the split merge (78,399 in all), open | signoff size (`--only size` on the fifth placement's netlist) |
 | Partition cells at synthesis | 72,000 logic cells (1.5 x 48,000) | 17,098 | signoff size |
@@ -58,6 +58,7 @@ each figure; all figures come from commits up to the README's own.
 | Static IR drop (partition 0.5%, top 2.0%) | 2.5% per rail | partition passes sign-off's ir check with ideal supplies at its M6 pins; combined drop not run | signoff ir |
 | Clock nets above leaf level | M5/M6 partition, M6/M7 top | partition fails: 6 of 30 nets over their allowance, 137.0 of 1,267.3 um on M4 (route with the clock pin buffer); top not routed | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
 | Top global route | no overflow | none on the tenth placement after the tree (33 min); band centre line at 47 to 63% of its tracks, M7 at the middle channel's mouth 225 guides on 188 tracks (6,391 overflow on the ninth placement before the tree) | `make tcm_top-route`, `runs/13_route_eco_and_top_tree.rst` |
+| Top detailed route | no violations | 61,710 after two iterations on 8 threads (first pass, ECO left out), 146,568 after the first; 40.5 GB | `make -o tcm_top-place tcm_top-final`, `runs/14_top_route_and_select_copies.rst` |
 
 ## Running it
 
@@ -111,6 +112,8 @@ drives a net across the die inside the merge cycle (review D14). The top's
 tree is about 100 ps deeper than the plan allows, and we think that under
 the derates its depth makes most of its 20,698 hold misses; repairing them
 takes about 20,000 delay cells (review D13). The top's detailed route needs
-the machine to itself, about 45 GB. The top's route, GDS and full sign-off, flat
+the machine to itself (40.5 GB at its peak). Its first pass left
+61,710 violations, with many shorts on M7 over the partitions and on
+M8 beside the power mesh. The top's route ECO, GDS and full sign-off, flat
 timing, insertion and skew across both levels and the combined IR drop are
 not done. RTL is not frozen.
