@@ -121,7 +121,7 @@ $(1)-eco-run:
 	done
 
 $(1)-final: $(1)-eco
-	@$(call stage,$(1),final,$(call results,$(1))/6_final.gds,$(stamps)/eco $(call route_hooks,$(1))) \
+	@$(call stage,$(1),final,$(call results,$(1))/6_final.gds,$(stamps)/eco $(call route_hooks,$(1)) $(4)) \
 	    $(call orfs,$(1),do-finish do-gds)
 endef
 
@@ -150,7 +150,7 @@ tcm_part-views:
 	$(call part_view,fast)
 
 $(eval $(call level_stages,tcm_part,,))
-$(eval $(call level_stages,tcm_top,tcm_part-abstract,$(part_views)))
+$(eval $(call level_stages,tcm_top,tcm_part-abstract,$(part_views),$(call results,tcm_part)/6_final.gds))
 
 # Checks in CI
 # The partition through global placement with its floorplan check and timing,

@@ -231,6 +231,40 @@ Clock layers       failed, 15 clock nets, none routed, none above the leaf
 The worst setup path at the top runs from a scan input port to a
 partition's scan input, with ideal clocks and before any repair.
 
+The top's first detailed route (*The top's first detailed route, and
+rotate select copies*) was checked with ``scripts/layout_checks.sh --spef
+5_3_fillcell.spef tcm_top 5_route.odb``, on the router's database with the
+extraction that the route stage wrote. Its route still has 61,710 router
+violations, so the slack figures only show where the large misses are.
+
+=================  ========================================================
+Figure             Result
+=================  ========================================================
+SLVT share         10,371 of 146,522 cells (7.1%), 6.0% of the area
+Setup, slow        -2,132.9 ps, ``scan_in[14]`` to ``u_part_ne/scan_in[6]``
+Hold, slow         -189.3 ps, between two ``u_load.queue`` scan flops
+Hold, fast         -193.4 ps, between two ``u_load.queue`` scan flops
+Clock layers       failed, 96 of 368 nets above the leaf level over their
+                   allowance
+=================  ========================================================
+
+======  ===============  =======
+Layer   Above leaf, um   Leaf, um
+======  ===============  =======
+M2      219.0            22,016.5
+M3      354.9            17,712.8
+M4      1,709.4          4,443.3
+M5      1,750.5          384.7
+M6      11,761.7         455.1
+M7      8,837.6          115.2
+M8      117.7            85.2
+total   24,750.8         45,212.9
+======  ===============  =======
+
+Of the top's clock wire above the leaf level, 4,151.5 um of 24,750.8 um is
+off M6 and M7, most of it on M4 and M5. The worst net,
+``clknet_4_6__leaf__065405_``, has 151.0 um of its 250.2 um off plan.
+
 Bad inputs
 ----------
 
@@ -298,7 +332,7 @@ alone turns a pass into a failure.
 What is not checked
 -------------------
 
-The top has no routed database yet, so the clock check has measured only
-the partition. The clock check does not
+The top's clock check has run only on its first, unfinished route. The
+clock check does not
 look at the direction of each run, only at its layer. The slack is taken in
 functional mode only, and the shift mode is left to ``signoff``.

@@ -86,6 +86,33 @@ left as they stand. The picture of the routed database's cells is
 ``pictures/tcm_top_route14.png``.
 
 
+The route ECO stage then only refilled and wrote the database, and the
+final stage's report (``6_finish.rpt``, the flow's constraints and
+extraction) gave these figures on the routed top::
+
+    tns max -800663.94
+    worst slack max -1063.09
+    clk period_min = 2006.49 fmax = 498.38
+
+The worst setup path is again D14's, from ``u_part_sw`` to
+``u_merge_west.data_q[868]``, now with routed wires and the built tree.
+Hold's worst is -193.4 ps between two scan flops of the output queue. The
+report's static IR estimate, on the flow's default activity, put the top's
+own grid at 2.42% on VDD and 2.16% on VSS. ``scripts/layout_checks.sh``
+on the same database gave SLVT 7.1% and failed the clock layer check with
+96 of 368 nets above the leaf level over their allowance (*Own layout
+checks*).
+
+The GDS merge then stopped, since the top's flow named no GDS for the
+partition (``LEF Cell 'tcm_part' has no matching GDS/OAS cell``).
+``flow/tcm_top/route.mk`` now gives the partition's ``6_final.gds`` as
+``ADDITIONAL_GDS``, and the Makefile makes the top's final stage depend on
+it. The merge was then run again on its own (ORFS ``do-gds``, 52 s) and
+wrote the top's first GDS, 351 MB, with no orphan cells. The route, ECO
+and final stamps were rewritten afterwards with ``flow/stage.sh ... --
+true``, since the changed ``route.mk`` lines affect only the comment and
+the GDS merge.
+
 Rotate select copies
 --------------------
 
@@ -158,10 +185,9 @@ the tenth.
 What was not done
 -----------------
 
-The top's GDS and its full ``signoff run`` in both modes, flat timing,
-insertion and skew across both levels, the combined IR drop, and the top's
-clock layer and SLVT checks on the routed database. The route ECO was left
-out on purpose.
+The top's full ``signoff run`` in both modes, flat timing,
+insertion and skew across both levels, the combined IR drop and the top's
+scan shift on the routed netlist. The route ECO was left out on purpose.
 A fix for the partition's slew misses was prepared but not run, and is not
 committed. The worst of them sit on one BUFx10 that drives 44 scan enable
 pins of ``wdata_r`` in a patch 15 by 4 um, and the idea is a fanout limit

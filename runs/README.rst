@@ -75,6 +75,7 @@ marker count. Areas are cell areas without macros.
 64  ``tcm_top`` first detailed route   droute     n/a     n/a         n/a      n/a        61,710  n/a       n/a
 65  ``tcm_top`` select copies, held    placement  -929.5  -201,106.5  n/a      n/a        n/a     n/a       n/a
 66  ``tcm_top`` copies under lanes     placement  -196.9  -21,304.4   -0.3     n/a        n/a     71,815*   n/a
+67  ``tcm_top`` first final report     finish     -1,063  -800,663.9  -193.4   n/a        61,710  n/a       n/a
 ==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
@@ -135,11 +136,12 @@ flow, with figures before any repair. Row 60 is a scratch hold pass on row
 55's database, timed at placement with M6 clock wires, whose setup TNS
 there is also at placement.
 
-Rows 63 to 66 are in *The top's first detailed route, and rotate select
+Rows 63 to 67 are in *The top's first detailed route, and rotate select
 copies*. Row 64's DRC count is the router's after its second iteration.
 Rows 65 and 66 are trials on the branch named there, not in the flow. Row
 65 was stopped in its repair at -304.4 ps, and its figures are the
-legalized ones.
+legalized ones. Row 67 is the flow's final report on the routed top, with
+the flow's constraints and its own extraction.
 
 Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
 placement* (row 4), *Other bank counts*, and *Top placement and global route*

@@ -28,8 +28,8 @@ at -177.2 ps after the tree's repair, and hold at -89.2 ps (TNS -52,931 ps)
 after a pass of its own with the platform's HB delay cells (review D13).
 On that tree the top's global route ends without overflow, and its first
 detailed route, stopped after two iterations as a first pass, left
-61,710 violations (146,568 after the first). The top has no GDS or
-full `signoff run` yet (`runs/14_top_route_and_select_copies.rst`). The
+61,710 violations (146,568 after the first). The top has its first GDS,
+from that route, but no full `signoff run` yet (`runs/14_top_route_and_select_copies.rst`). The
 table below says which run gave each figure; all figures come from commits
 up to the README's own.
 
@@ -50,13 +50,13 @@ up to the README's own.
 | Setup and hold, top after the tree | no worse than -47 ps, hold met | setup -177.2 ps after the repair (1,098 endpoints, worst `dma_valid` to `u_dma.idle`); hold -89.2 ps, TNS -52,931 ps after its own pass with HB delay cells (flow estimates) | `make tcm_top-cts`, `runs/13_route_eco_and_top_tree.rst` |
 | Top cells at synthesis | 51,000 logic cells (1.5 x 34,000) | 73,304 after the split merge (78,399 in all), open | signoff size (`--only size` on the fifth placement's netlist) |
 | Partition cells at synthesis | 72,000 logic cells (1.5 x 48,000) | 17,098 | signoff size |
-| SLVT share per level | at most 35% | partition 14.4% routed after the ECO, top 5.1% after resize | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
+| SLVT share per level | at most 35% | partition 14.4% routed after the ECO, top 7.1% on its first route | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | signoff coverage, `doc/coverage.rst` |
 | Control outputs after reset | none unknown | none unknown | `scripts/reset_x_check.sh`, `doc/checks.rst` |
 | Scan chains shift | every chain | 8 of 8 partition chains (placed, after the tree, and routed after the ECO, longest 316 flops), 88 of 88 top chains (global placement) | `scripts/scan_shift.sh`, `doc/checks.rst` |
 | Insertion delay, skew | 595 ps, 100 ps | partition alone: skew 81 ps setup, 111 ps hold (flow's final report); top's tree in the flow, with M6 clock wires at placement: registers 675 to 720 ps (5% to 95%), median 694 ps, partition pins 485 to 537 ps; not measured flat | `runs/13_route_eco_and_top_tree.rst` |
 | Static IR drop (partition 0.5%, top 2.0%) | 2.5% per rail | partition passes sign-off's ir check with ideal supplies at its M6 pins; combined drop not run | signoff ir |
-| Clock nets above leaf level | M5/M6 partition, M6/M7 top | partition fails: 6 of 30 nets over their allowance, 137.0 of 1,267.3 um on M4 (route with the clock pin buffer); top not routed | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
+| Clock nets above leaf level | M5/M6 partition, M6/M7 top | partition fails: 6 of 30 nets over their allowance, 137.0 of 1,267.3 um on M4 (route with the clock pin buffer); top fails on its first route: 96 of 368 nets over, 4,151.5 of 24,750.8 um off M6 and M7 | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
 | Top global route | no overflow | none on the tenth placement after the tree (33 min); band centre line at 47 to 63% of its tracks, M7 at the middle channel's mouth 225 guides on 188 tracks (6,391 overflow on the ninth placement before the tree) | `make tcm_top-route`, `runs/13_route_eco_and_top_tree.rst` |
 | Top detailed route | no violations | 61,710 after two iterations on 8 threads (first pass, ECO left out), 146,568 after the first; 40.5 GB | `make -o tcm_top-place tcm_top-final`, `runs/14_top_route_and_select_copies.rst` |
 
