@@ -30,19 +30,26 @@ lappend requests pi_store pi_parity_invert
 # centre line, and the top's global route overflowed on M3, M5 and M7 where
 # their registers stood. Interleaved in proportion, each group spans the
 # whole edge.
-set data [concat [bus_bits pi_wdata*] [bus_bits pi_dma_wdata*]]
-set fields $requests
-set requests {}
-set total [expr {[llength $fields] + [llength $data]}]
-set taken 0
-for {set index 0} {$index < $total} {incr index} {
-    if {($index + 1) * [llength $data] / $total > $taken} {
-        lappend requests [lindex $data $taken]
-        incr taken
-    } else {
-        lappend requests [lindex $fields [expr {$index - $taken}]]
+proc interleave {major minor} {
+    set total [expr {[llength $major] + [llength $minor]}]
+    set merged {}
+    set taken 0
+    for {set index 0} {$index < $total} {incr index} {
+        if {($index + 1) * [llength $minor] / $total > $taken} {
+            lappend merged [lindex $minor $taken]
+            incr taken
+        } else {
+            lappend merged [lindex $major [expr {$index - $taken}]]
+        }
     }
+    return $merged
 }
+
+# The DMA data is spread among the store data too. Listed after it, each
+# partition's 128 DMA pins ended beside the middle channel, and the top's
+# global route overflowed where 512 DMA nets met there.
+set data [interleave [bus_bits pi_wdata*] [bus_bits pi_dma_wdata*]]
+set requests [interleave $requests $data]
 
 # North edge on M5 alone
 # The east column of the top is mirrored about Y, and a mirrored copy cannot
