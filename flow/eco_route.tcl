@@ -356,7 +356,11 @@ if {$violations > 0 || $repair} {
             }
         }
         global_route -end_incremental
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $iterations -verbose 1
+
+        # The level's own layers, since the top opens M8 to the global router
+        # with no capacity, and its guides would otherwise let signals onto M8.
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $iterations -verbose 1 \
+            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
     }
 }
 
