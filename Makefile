@@ -47,12 +47,12 @@ part_rtl := $(addprefix rtl/,tcm_part.v tcm_crossbar.v tcm_lane_select.v tcm_ban
 synth_inputs_tcm_part := $(part_rtl)
 synth_inputs_tcm_top := $(filter-out $(part_rtl),$(sort $(wildcard rtl/*.v rtl/*.vh))) \
     rtl/tcm_bank.v rtl/tcm_defaults.vh flow/synth_clock_gates.tcl
-floorplan_hooks = flow/$(1)/config.mk $(filter-out %/registers.tcl %/release.tcl %/requests.tcl %/keepouts.tcl %/place_repair.tcl %/eco.tcl %/route.tcl %/layer_rc.tcl %/columns.tcl %/selects.tcl %/clock_trunk.tcl %/clock_balance.tcl,$(wildcard flow/$(1)/*.tcl)) flow/pins.tcl flow/scan_swap.tcl
+floorplan_hooks = flow/$(1)/config.mk $(filter-out %/registers.tcl %/release.tcl %/requests.tcl %/keepouts.tcl %/place_repair.tcl %/eco.tcl %/route.tcl %/layer_rc.tcl %/columns.tcl %/selects.tcl %/clock_trunk.tcl %/clock_balance.tcl %/detail_route.tcl,$(wildcard flow/$(1)/*.tcl)) flow/pins.tcl flow/scan_swap.tcl
 place_hooks = flow/$(1)/config.mk flow/scan_stitch.tcl $(wildcard flow/$(1)/registers.tcl flow/$(1)/release.tcl flow/$(1)/requests.tcl flow/$(1)/keepouts.tcl \
     flow/$(1)/place_repair.tcl flow/$(1)/columns.tcl flow/$(1)/selects.tcl)
 cts_hooks = flow/$(1)/config.mk flow/$(1)/late.mk flow/$(1)/cts.mk flow/pre_cts.tcl flow/post_cts.tcl \
     $(wildcard constraints/$(1)*.sdc flow/$(1)/clock_*.tcl flow/$(1)/keepouts.tcl) flow/grade.tcl
-route_hooks = flow/$(1)/route.mk $(wildcard flow/$(1)/route.tcl flow/$(1)/layer_rc.tcl)
+route_hooks = flow/$(1)/route.mk $(wildcard flow/$(1)/route.tcl flow/$(1)/detail_route.tcl flow/$(1)/layer_rc.tcl)
 
 # Stages of a level
 # Synthesis keys on the RTL and constraints, and the floorplan on the netlist

@@ -8,6 +8,19 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
+# Route layers
+# The level's global route settings apply to the incremental global route
+# too. The top opens M8 to the global router with no capacity, and
+# detailed_route takes its layers from the block, so it gets the level's own
+# signal layers for each of its runs.
+set route_settings $::env(TCM_FLOW)/$::env(DESIGN_NAME)/route.tcl
+if {[file exists $route_settings]} {
+    source $route_settings
+}
+set tech [ord::get_db_tech]
+set global_layers [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]-[[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set detail_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 # Nets named in a router report
 proc report_nets {report} {
     if {![file exists $report]} {
@@ -132,6 +145,7 @@ if {$violations > 0 || $repair} {
     # of a scan enable pin next to new slew buffers, on a net the ECO never
     # touched, and the router stopped (DRT-1231).
     remove_fillers
+    set_routing_layers -signal $global_layers
     global_route -start_incremental
 
     if {$repair} {
@@ -344,6 +358,7 @@ if {$violations > 0 || $repair} {
             if {$violations == 0} {
                 break
             }
+            set_routing_layers -signal $global_layers
             global_route -start_incremental
         }
         foreach name $names {
@@ -356,11 +371,8 @@ if {$violations > 0 || $repair} {
             }
         }
         global_route -end_incremental
-
-        # The level's own layers, since the top opens M8 to the global router
-        # with no capacity, and its guides would otherwise let signals onto M8.
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $iterations -verbose 1 \
-            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+        set_routing_layers -signal $detail_layers
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $iterations -verbose 1
     }
 }
 

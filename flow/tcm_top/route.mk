@@ -16,11 +16,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TCM_FLOW)/tcm_top/route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 0
 
-# The detailed router would otherwise take every layer that the global
-# router's guides name, and route.tcl opens M8 to the global router. These
-# are the flow's own arguments with the specification's signal layers added.
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer M2 -top_routing_layer M7 \
-    -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
+# The detailed router takes its layers from the block, where route.tcl left
+# M8 open for the global router, so detail_route.tcl sets M2 to M7 first.
+# detailed_route no longer takes layer arguments (DRT-0509).
+export PRE_DETAIL_ROUTE_TCL = $(TCM_FLOW)/tcm_top/detail_route.tcl
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
 export TCM_ECO_ITERATIONS = 0
 
 # GDS
