@@ -48,6 +48,21 @@ foreach iterm [$pin_net getITerms] {
 utl::info FLW 960 "Clock sinks: [llength $registers] registers, [llength $partitions] partitions,\
     [llength $::tcm_clock_gates] clock gates"
 
+# Partition views with their tree
+# A view written from the placed partition puts every register's clock pin
+# behind its clk pin (1.37 pF), and a top tree balanced on it came out about
+# 3.4 ns late. The tree needs views of a partition whose tree is built.
+foreach iterm $partitions {
+    set name [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    foreach pin [get_lib_pins $name] {
+        if {[get_property $pin capacitance] > 50.0} {
+            utl::error FLW 964 "The view's $name loads the clock with [get_property $pin capacitance] fF,\
+                so it has no clock tree. Write the partition's views from its routed database\
+                (PART_VIEW_STAGE=6_final)."
+        }
+    }
+}
+
 # Gates come off the clock
 # Each gate's own tree is built from its output, and the gate goes back on
 # the tree after it (clock_balance.tcl).
