@@ -130,9 +130,11 @@ endef
 # Partition abstract
 # Read by the top as a macro, one Liberty view per corner, each written in a
 # session with only that corner loaded. PART_VIEW_STAGE picks the partition's
-# database it comes from: 3_place lets the top start early, 6_final is the
-# routed partition with its extracted parasitics.
-PART_VIEW_STAGE ?= 3_place
+# database it comes from: 6_final is the routed partition with its extracted
+# parasitics, and 3_place lets CI synthesize the top without routing the
+# partition. A placement view has no clock tree, and the top's tree stage
+# stops on it.
+PART_VIEW_STAGE ?= 6_final
 part_view_step = $(if $(filter 3_place,$(PART_VIEW_STAGE)),place,final)
 part_abstract := $(BUILD)/tcm_part/abstract
 part_views := $(part_abstract)/tcm_part.lef $(addprefix $(part_abstract)/tcm_part_,slow.lib typical.lib fast.lib)
@@ -158,7 +160,8 @@ $(eval $(call level_stages,tcm_top,tcm_part-abstract,$(part_views),$(call result
 # The partition through global placement with its floorplan check and timing,
 # and the top's netlist for its early sign-off.
 .PHONY: ci-flow
-ci-flow: tcm_part-check tcm_part-timing tcm_top-synth
+ci-flow:
+	$(MAKE) --no-print-directory tcm_part-check tcm_part-timing tcm_top-synth PART_VIEW_STAGE=3_place
 
 # Sign-off of both levels from their GDS
 # The top reads the routed partition's views. Each run gets its own folder,
