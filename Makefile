@@ -63,9 +63,11 @@ route_hooks = flow/$(1)/route.mk $(wildcard flow/$(1)/route.tcl flow/$(1)/detail
 define level_stages
 .PHONY: $(1)-synth $(1)-synth-run $(1)-eco-run $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-check $(1)-timing $(1)-early-route
 
-# Scan flops replace the plain ones right after synthesis.
+# Scan flops replace the plain ones right after synthesis. The floorplan
+# takes the partition's LEF from 1_synth.odb, not from the views, so the top's
+# synthesis keys on the views too.
 $(1)-synth: $(2)
-	@$(call stage,$(1),synth,$(call results,$(1))/1_synth.odb,$(synth_inputs_$(1)) $(wildcard constraints/$(1)*.sdc) flow/grade.tcl flow/scan_swap.tcl flow/$(1)/config.mk) \
+	@$(call stage,$(1),synth,$(call results,$(1))/1_synth.odb,$(synth_inputs_$(1)) $(wildcard constraints/$(1)*.sdc) flow/grade.tcl flow/scan_swap.tcl flow/$(1)/config.mk $(3)) \
 	    $(MAKE) --no-print-directory $(1)-synth-run
 
 $(1)-synth-run:
