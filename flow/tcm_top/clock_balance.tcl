@@ -197,14 +197,22 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
         lappend endpoints [get_property $path endpoint]
     }
+    # The resizer can't put a cell in front of a partition's pin
+    # (RSZ-3017), so those misses stay to the repair at the driver.
     set pins {}
+    set partition_pins 0
     foreach pin $endpoints {
         set setup [get_property $pin slack_max]
         if {$setup eq "" || $setup < 150} {
             continue
         }
+        if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+            incr partition_pins
+            continue
+        }
         lappend pins $pin
     }
+    utl::info FLW 985 "Hold pass $pass: $partition_pins partition pins left to the driver's repair"
     if {[llength $pins] == 0} {
         break
     }
