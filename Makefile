@@ -65,7 +65,7 @@ define level_stages
 
 # Scan flops replace the plain ones right after synthesis. The floorplan
 # takes the partition's LEF from 1_synth.odb, not from the views, so the top's
-# synthesis keys on the views too.
+# synthesis keys on the views too, and the floorplan on 1_synth.odb.
 $(1)-synth: $(2)
 	@$(call stage,$(1),synth,$(call results,$(1))/1_synth.odb,$(synth_inputs_$(1)) $(wildcard constraints/$(1)*.sdc) flow/grade.tcl flow/scan_swap.tcl flow/$(1)/config.mk $(3)) \
 	    $(MAKE) --no-print-directory $(1)-synth-run
@@ -75,7 +75,7 @@ $(1)-synth-run:
 	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl)
 
 $(1)-floorplan: $(1)-synth
-	@$(call stage,$(1),floorplan,$(call results,$(1))/2_floorplan.odb,$(call results,$(1))/1_2_yosys.v $(call results,$(1))/1_synth.sdc $(call floorplan_hooks,$(1)) $(3)) \
+	@$(call stage,$(1),floorplan,$(call results,$(1))/2_floorplan.odb,$(call results,$(1))/1_2_yosys.v $(call results,$(1))/1_synth.odb $(call results,$(1))/1_synth.sdc $(call floorplan_hooks,$(1)) $(3)) \
 	    $(call orfs,$(1),do-floorplan)
 
 $(1)-place: $(1)-floorplan
