@@ -242,9 +242,7 @@ if {$violations > 0 || $repair} {
         estimate_parasitics -global_routing
         repair_design -slew_margin 20 -verbose
         repair_timing -setup -setup_margin 0 -max_iterations 200 -verbose
-        # The hold repair keeps 10 ps of setup. With none kept, a hold cell on
-        # rst_n to a bank's ce_in left -4.9 ps at sign-off's extraction.
-        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 10 -verbose
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
         # Slew nets split
         # The buffers and nets are made in odb after the repairs. Added ahead
