@@ -298,9 +298,14 @@ Found during implementation
        overflowed.
      - serious
      - Data pins interleaved with the lane field pins along the whole edge.
-       The top's overflow there stayed (5,694 on the next placement), so
-       this stays open.
-     - ``runs/10_partition_signoff_and_top_repair.rst`` (open)
+       The top's overflow there stayed (5,694 on the next placement). The
+       DMA data pins, which still took the end of the edge beside the
+       middle channel, are now interleaved with the store data too. The
+       top's early global route then held 4,344 overflow after five extra
+       iterations, against 22,894 with the old pins, most of it still by
+       the middle channel, so this stays open.
+     - ``runs/10_partition_signoff_and_top_repair.rst``,
+       ``runs/17_dma_pins_and_stale_partition_master.rst`` (open)
    * - D10
      - The column merges' error registers sit beside the error log's logic in
        the band, but took their halfword masks from the enable tree in the

@@ -93,6 +93,17 @@ marker count. Areas are cell areas without macros.
 82  ``tcm_top`` M8 closed, band 100    groute     n/a     n/a         n/a      21,415     n/a     n/a       n/a
 83  ``tcm_top`` placement, band 130    placement  +0.4    0.0         n/a      n/a        n/a     n/a       n/a
 84  ``tcm_top`` own tree, band 130     cts        -44.4   -893.4      -46.8    n/a        n/a     n/a       n/a
+85  ``tcm_part`` DMA pins spread       placement  +7.9    n/a         n/a      n/a        n/a     n/a       n/a
+86  ``tcm_part`` route, DMA spread     droute     n/a     n/a         n/a      n/a        0       n/a       n/a
+87  ``tcm_part`` ECO, DMA spread       droute     -3.9    n/a         n/a      n/a        0       n/a       n/a
+88  ``tcm_part`` sign-off, DMA spread  finish     -4.9    -8.9        +6.3     n/a        0       3,810.8   n/a
+89  ``tcm_top`` placement, old master  placement  +0.5    0.0         n/a      n/a        n/a     n/a       n/a
+90  ``tcm_top`` tree, placement views  cts        -2,901  n/a         n/a      n/a        n/a     n/a       n/a
+91  ``tcm_top`` early route, old pins  groute     n/a     n/a         n/a      22,894     n/a     n/a       n/a
+92  ``tcm_top`` tree, old master       cts        -50.4   n/a         -62.5    n/a        n/a     n/a       n/a
+93  ``tcm_top`` placement, new pins    placement  +0.4    0.0         n/a      n/a        n/a     n/a       n/a
+94  ``tcm_top`` early route, new pins  groute     n/a     n/a         n/a      722        n/a     n/a       n/a
+95  ``tcm_top`` tree, new pins         cts        -30.9   -264.0      n/a      n/a        n/a     n/a       n/a
 ==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
@@ -176,6 +187,19 @@ M6 clock wires, hold across both corners. Row 81 is the flow's tree stage
 with our own trunk and taps after its repair, and row 82 a global route of
 the ``m15`` placement before the tree with M8 closed to signals. Row 83 is
 the top placed again with the 130 um band, and row 84 its tree stage.
+
+Rows 85 to 95 are in *DMA pins spread, and the top's stale partition
+master*. Row 87's WNS is the flow's final report, and row 88's figures are
+sign-off's, with its cell area without the banks. Rows 89 to 92 ran on a
+top whose partition master still had the old pins. Row 90 was stopped in
+its repair, with every group balanced to 3,456 ps on views without the
+partition's tree, and its WNS is the repair's figure when it was stopped.
+Row 91's overflow is from the router's report after five extra iterations,
+since the route stopped in its ninth with GRT-0228. Row 92 is a scratch
+tree stage on a copy of row 89's database, with views from the
+partition's tree database, stopped in its hold step at the pins (RSZ-3017);
+its figures are from before that step. Row 95's setup is after the
+repair, and its hold repair was still running when the rows were written.
 
 Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
 placement* (row 4), *Other bank counts*, and *Top placement and global route*

@@ -11,31 +11,31 @@ load data ten ready cycles later. Vector data lives in 32 banks
 pipeline, four scalar banks, a 128-bit DMA write port and a register port on
 its own clock.
 
-![Top placed with the 130 um band](runs/pictures/tcm_top_place16.png)
+![Top placed with the DMA pins spread](runs/pictures/tcm_top_place17.png)
 
-**Status: not signed off.** The partition's full `signoff run` ends
-`SIGNOFF PASS`, with 27 checks passed, setup +2.0 ps at SS and hold +5.7 ps
-at FF. It came from the build's stages rerun as their inputs changed, not
-yet from a `make signoff` on a clean checkout. The top does not pass. Its
-placement meets its placed target (+0.4 ps, TNS 0, review D14). Its clock
-tree's upper levels are now our own: a trunk to the band's centre, eight
-taps, a branch for the clock gates and a driver above each partition pin,
-balanced by delay buffers. On the placement with the 130 um band the tree's
-registers sit between 729 and 764 ps (5% to 95%, placement RC), with the
-partitions' registers in the middle, and the tree stage ends at setup
--44.4 ps and hold -46.8 ps; the insertion is still about 150 ps over
-595 ps before routing (review D13). The top's signals are now held to M7,
-as the specification asks. The first route had put 6,877 nets on M8, and
-with M8 closed a global route of the 100 um band overflowed by 21,415, so
-the band is now 130 um and the die 460.6 by 354.2 um. That still overflows
-by 12,405, at the band's foot by the middle channel, where every
-partition's DMA data pins end; the partition's pin order is the next
-change, and the top has not been routed again. The top's only full
-`signoff run` so far is on the old RTL's first route, and ends
-`SIGNOFF FAIL` with 17 checks passing. The run records are *Crossing
-registers at the strip tops, and the top's first sign-off* and *The top's
-own clock trunk, and signals held to M7*. The table below says which run
-gave each figure; all figures come from commits up to the README's own.
+**Status: not signed off.** The partition was rebuilt this session with its
+DMA data pins spread along its north edge, and its full `signoff run` now
+ends `SIGNOFF FAIL` on two checks: 25 slew pins at SS up to 93.9 ps against
+90 ps, and setup -4.9 ps at SS on a reset path through a hold cell (hold
++6.3 ps at FF, 25 checks pass). With the old pin order it had passed. The
+top's placement meets its placed target (+0.4 ps, TNS 0, review D14) on the
+new pins. Its clock tree's upper levels are our own: a trunk to the band's
+centre, eight taps, a branch for the clock gates and a driver above each
+partition pin, balanced by delay buffers to about 735 ps with placement RC,
+against 595 ps (review D13). The top's signals are held to M7, as the
+specification asks, on a 130 um band (die 460.6 by 354.2 um). Until this
+session the top's floorplan read the partition's pins from the LEF that the
+top's synthesis had seen, so the first two top placements on the new pins
+still had the old ones. The flow now resynthesizes the top when the
+partition's views change. The early global route of the top on the new pins,
+with M8 closed, overflows by 722 (12,405 with the old pins), over the north
+partitions' inner corners by the middle channel. The top has not been routed
+again. The top's only full `signoff run` so far is on the old RTL's first
+route, and ends `SIGNOFF FAIL` with 17 checks passing. The run records are
+*Crossing registers at the strip tops, and the top's first sign-off*, *The
+top's own clock trunk, and signals held to M7* and *DMA pins spread, and the
+top's stale partition master*. The table below says which run gave each
+figure; all figures come from commits up to the README's own.
 
 ## Targets
 
@@ -47,11 +47,11 @@ gave each figure; all figures come from commits up to the README's own.
 | Mutants | 26 of 30, 14 of 20 control | passed at both levels; top passed after the reset copies with survivors 11, 22 and control 111, listed in `runs/05_mutants.rst` | signoff mutants |
 | Setup at SS with derates, partition placed | no worse than -47 ps | -1.7 ps setup, -5.4 ps hold (density 0.48 with the comb) | `runs/08_crossbar_comb_and_top_legal.rst` |
 | Setup and hold, partition after the tree | no worse than -47 ps, hold met | setup +19.6 ps against a 20 ps margin, hold +9.9 ps against 10 ps (flow figures, placement parasitics) | `runs/12_reset_copies_and_clock_root.rst` |
-| Partition detailed route | no violations | 2 after the route with slew margin (75 min), 0 after the route ECO with repair (one round) | `runs/12_reset_copies_and_clock_root.rst`, `runs/13_route_eco_and_top_tree.rst` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, setup +2.0 ps at SS, hold +5.7 ps at FF, no slew miss (route ECO with upsizing and scan enable splits) | `signoff run signoff/tcm_part.toml -j 4 --record`, `runs/15_crossing_registers_and_first_top_signoff.rst` |
+| Partition detailed route | no violations | 0 after the route with the DMA pins spread (67 min on 8 threads), 0 after the route ECO (one round); 2 after the route with slew margin on the old pins | `make tcm_part-final`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/12_reset_copies_and_clock_root.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL with the DMA pins spread: 25 checks pass, setup -4.9 ps at SS (rst_n to a bank's ce_in through a hold cell), 25 slew pins at SS up to 93.9 ps, hold +6.3 ps at FF; the old pin order passed (27 checks, setup +2.0 ps, hold +5.7 ps) | `signoff run signoff/tcm_part.toml -j 4 --record`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/15_crossing_registers_and_first_top_signoff.rst` |
 | Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG +7.9, MX +0.2, RC +19.6, GR +15.6 ps placed and repaired (strip-top trial); AG +7.7, MX +13.2, RC +26.6, GR +38.4 ps on the flow's placement | `runs/15_crossing_registers_and_first_top_signoff.rst` |
-| Setup at SS with derates, top whole | no worse than -47 ps | -25.1 ps placed and repaired (TNS -47.3 ps, MG -4.4, LD -25.1) with the crossing registers at the strip tops (trial); +1.7 ps, TNS 0 (MG +319.6, LD +1.7, DMA +9.1) on the flow's placement with the error registers there too and a second repair, +0.3 ps, TNS 0 on its rerun in the main build; +0.4 ps, TNS 0 with the 130 um band | `runs/15_crossing_registers_and_first_top_signoff.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst` |
-| Setup and hold, top after the tree | no worse than -47 ps, hold met | setup -44.4 ps, hold -46.8 ps (TNS -10,902 ps) after 2,713 hold cells and 1,054 resizes, with our own trunk and taps on the 130 um band (flow estimates); -39.3 and -58.7 ps on the 100 um band | `make tcm_top-cts`, `runs/16_top_clock_trunk_and_signal_layers.rst` |
+| Setup at SS with derates, top whole | no worse than -47 ps | -25.1 ps placed and repaired (TNS -47.3 ps, MG -4.4, LD -25.1) with the crossing registers at the strip tops (trial); +1.7 ps, TNS 0 (MG +319.6, LD +1.7, DMA +9.1) on the flow's placement with the error registers there too and a second repair, +0.3 ps, TNS 0 on its rerun in the main build; +0.4 ps, TNS 0 with the 130 um band; +0.4 ps, TNS 0 with the DMA pins spread | `runs/15_crossing_registers_and_first_top_signoff.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst`, `runs/17_dma_pins_and_stale_partition_master.rst` |
+| Setup and hold, top after the tree | no worse than -47 ps, hold met | setup -30.9 ps after the repair with the DMA pins spread (-89.0 ps before it), hold repair not finished when recorded; setup -44.4 ps, hold -46.8 ps (TNS -10,902 ps) after 2,713 hold cells and 1,054 resizes, with our own trunk and taps on the 130 um band (flow estimates); -39.3 and -58.7 ps on the 100 um band | `make tcm_top-cts`, `runs/16_top_clock_trunk_and_signal_layers.rst`, `runs/17_dma_pins_and_stale_partition_master.rst` |
 | Top cells at synthesis | 51,000 logic cells (1.5 x 34,000) | 74,832 logic cells with the rotate select copies (79,551 in all), open | signoff size (first full sign-off) |
 | Partition cells at synthesis | 72,000 logic cells (1.5 x 48,000) | 17,098 | signoff size |
 | SLVT share per level | at most 35% | partition 14.4% routed after the ECO, top 7.1% on its first route | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
@@ -61,7 +61,7 @@ gave each figure; all figures come from commits up to the README's own.
 | Insertion delay, skew | 595 ps, 100 ps | flat on the first route: insertion 569.9 ps at SS (met), skew 260.0 ps at SS and 163.5 ps at FF (missed); our own tree on the 130 um band with placement RC: registers 722.3 to 772.9 ps (1% to 99%), latest 777.6 ps, partition pins 518.0 to 528.6 ps (their registers about 215 ps later), not yet routed | `scripts/flat_timing.sh`, `doc/checks.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst` |
 | Static IR drop (partition 0.5%, top 2.0%) | 2.5% per rail | partition 1.52 mV VDD, 1.20 mV VSS (0.22%, 0.17%); the top's first sign-off fed its grid over all M9 pins and counted the partitions at 0 W, so the combined 0.23% is not a measure of the top's share; the top's configuration now feeds it at points under assumed 16 um pads on a 50 um grid (`scripts/ir_sources.tcl`), not yet run | signoff ir, `scripts/combined_ir.py`, `runs/15_crossing_registers_and_first_top_signoff.rst` |
 | Clock nets above leaf level | M5/M6 partition, M6/M7 top | partition fails: 6 of 30 nets over their allowance, 137.0 of 1,267.3 um on M4 (route with the clock pin buffer); top fails on its first route: 96 of 368 nets over, 4,151.5 of 24,750.8 um off M6 and M7 | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
-| Top global route | no overflow, signals on M2 to M7 | with M8 closed to signals, before the tree: 21,415 on the 100 um band, 12,405 on the 130 um band (in the band's lowest 30 um and over the north partitions by the middle channel); the earlier routes without overflow used M8 for signals | `make tcm_top-early-route`, `runs/16_top_clock_trunk_and_signal_layers.rst` |
+| Top global route | no overflow, signals on M2 to M7 | with M8 closed to signals, before the tree: 722 with the DMA pins spread (mostly M6, over the north partitions' inner corners); 12,405 on the 130 um band and 21,415 on the 100 um band with the old pins; the earlier routes without overflow used M8 for signals | `make tcm_top-early-route`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst` |
 | Top detailed route | no violations | 61,710 after two iterations on 8 threads (first pass, ECO left out), 146,568 after the first; 40.5 GB; 6,877 nets had signal wire on M8 (sign-off routing check) | `make -o tcm_top-place tcm_top-final`, `runs/14_top_route_and_select_copies.rst` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the first route (old RTL): 17 checks pass; slack, electrical, clocks, macros, routing, drc, lvs and record fail, and structure, crossings and exceptions were fixed and pass on a rerun of those checks | `signoff run signoff/tcm_top.toml -j 8`, `runs/15_crossing_registers_and_first_top_signoff.rst` |
 | Flat timing across the levels | setup and hold met | hold -127.3 ps at SS and -92.8 ps at FF on the first route; setup -417.3 ps on scan paths that functional mode now times over ten cycles | `scripts/flat_timing.sh`, `doc/checks.rst` |
