@@ -201,22 +201,30 @@ Tree stage                     Record 16,      New pins
 Group medians after balancing  731.4-747.5 ps  728.5-745.0 ps
 Mark                           creeping        740.3 ps
 Setup before the repair        -98.2 ps        -89.0 ps
-Setup after the repair         -44.4 ps        -30.9 ps
+Setup after the repair         -44.4 ps        -31.4 ps
 Hold before the hold repair    -139.7 ps       -131.1 ps
+Hold after the hold repair     -46.8 ps        -59.3 ps
 =============================  ==============  ==============
 
-Its hold repair was still running when this record was written (iteration
-4,700, hold -68.1 ps, 1,851 buffers), so the hold step at the pins and the
-stage's end are not measured here.
+The hold repair then added 12,712 hold buffers and left setup -31.4 ps and
+hold -59.3 ps. The hold step at the pins ran in the flow for the first time:
+it put a delay cell in front of 2,002 pins in its first pass and 93 in its
+second, found none left with 150 ps of setup in its third, and left 10
+partition pins to the repair at the driver. The stage took 54 minutes on 4
+threads. It prints no slack after that step, and ``flow/report_timing.tcl``
+on ``4_cts.odb`` (-164.6 ps setup, -198.2 ps hold on ``rst_n`` into the
+reset synchronizer) loads the stage's SDC without the tree's port budgets,
+so it is no measure of the stage either; the hold left after the step is
+not known.
 
 What failed or was not done
 ---------------------------
 
 The partition fails sign-off on 25 slew pins and 4.9 ps of setup after the
 pin change, and the ECO that aimed at them was backed out. The top's tree
-stage on the new pins had not ended, and its post-tree global route,
+stage on the new pins ended, but its hold after the step at the pins is not
+measured, and its post-tree global route,
 detailed route, flat timing and sign-off did not run. The early route of the
 old master stopped with a router error, so its overflow is a five-pass
-figure. The fixed balancing mark has now run in the flow's tree stage, but
-the hold step at the pins has not finished in one. The partition's views
+figure. The partition's views
 were written from the failing partition, and the top reads them.

@@ -103,7 +103,7 @@ marker count. Areas are cell areas without macros.
 92  ``tcm_top`` tree, old master       cts        -50.4   n/a         -62.5    n/a        n/a     n/a       n/a
 93  ``tcm_top`` placement, new pins    placement  +0.4    0.0         n/a      n/a        n/a     n/a       n/a
 94  ``tcm_top`` early route, new pins  groute     n/a     n/a         n/a      722        n/a     n/a       n/a
-95  ``tcm_top`` tree, new pins         cts        -30.9   -264.0      n/a      n/a        n/a     n/a       n/a
+95  ``tcm_top`` tree, new pins         cts        -31.4   n/a         -59.3    n/a        n/a     n/a       n/a
 ==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
@@ -198,8 +198,8 @@ Row 91's overflow is from the router's report after five extra iterations,
 since the route stopped in its ninth with GRT-0228. Row 92 is a scratch
 tree stage on a copy of row 89's database, with views from the
 partition's tree database, stopped in its hold step at the pins (RSZ-3017);
-its figures are from before that step. Row 95's setup is after the
-repair, and its hold repair was still running when the rows were written.
+its figures are from before that step. Row 95's figures are after the
+repair, before the hold step at the pins.
 
 Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
 placement* (row 4), *Other bank counts*, and *Top placement and global route*

@@ -51,7 +51,7 @@ figure; all figures come from commits up to the README's own.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL with the DMA pins spread: 25 checks pass, setup -4.9 ps at SS (rst_n to a bank's ce_in through a hold cell), 25 slew pins at SS up to 93.9 ps, hold +6.3 ps at FF; the old pin order passed (27 checks, setup +2.0 ps, hold +5.7 ps) | `signoff run signoff/tcm_part.toml -j 4 --record`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/15_crossing_registers_and_first_top_signoff.rst` |
 | Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG +7.9, MX +0.2, RC +19.6, GR +15.6 ps placed and repaired (strip-top trial); AG +7.7, MX +13.2, RC +26.6, GR +38.4 ps on the flow's placement | `runs/15_crossing_registers_and_first_top_signoff.rst` |
 | Setup at SS with derates, top whole | no worse than -47 ps | -25.1 ps placed and repaired (TNS -47.3 ps, MG -4.4, LD -25.1) with the crossing registers at the strip tops (trial); +1.7 ps, TNS 0 (MG +319.6, LD +1.7, DMA +9.1) on the flow's placement with the error registers there too and a second repair, +0.3 ps, TNS 0 on its rerun in the main build; +0.4 ps, TNS 0 with the 130 um band; +0.4 ps, TNS 0 with the DMA pins spread | `runs/15_crossing_registers_and_first_top_signoff.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst`, `runs/17_dma_pins_and_stale_partition_master.rst` |
-| Setup and hold, top after the tree | no worse than -47 ps, hold met | setup -30.9 ps after the repair with the DMA pins spread (-89.0 ps before it), hold repair not finished when recorded; setup -44.4 ps, hold -46.8 ps (TNS -10,902 ps) after 2,713 hold cells and 1,054 resizes, with our own trunk and taps on the 130 um band (flow estimates); -39.3 and -58.7 ps on the 100 um band | `make tcm_top-cts`, `runs/16_top_clock_trunk_and_signal_layers.rst`, `runs/17_dma_pins_and_stale_partition_master.rst` |
+| Setup and hold, top after the tree | no worse than -47 ps, hold met | setup -31.4 ps and hold -59.3 ps after the repair with the DMA pins spread (setup -89.0 ps before it, 12,712 hold buffers), then delay cells at 2,095 hold pins, hold after them not measured; setup -44.4 ps, hold -46.8 ps (TNS -10,902 ps) after 2,713 hold cells and 1,054 resizes, with our own trunk and taps on the 130 um band (flow estimates); -39.3 and -58.7 ps on the 100 um band | `make tcm_top-cts`, `runs/16_top_clock_trunk_and_signal_layers.rst`, `runs/17_dma_pins_and_stale_partition_master.rst` |
 | Top cells at synthesis | 51,000 logic cells (1.5 x 34,000) | 74,832 logic cells with the rotate select copies (79,551 in all), open | signoff size (first full sign-off) |
 | Partition cells at synthesis | 72,000 logic cells (1.5 x 48,000) | 17,098 | signoff size |
 | SLVT share per level | at most 35% | partition 14.4% routed after the ECO, top 7.1% on its first route | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
