@@ -21,7 +21,7 @@ ends `SIGNOFF FAIL` on two checks: 25 slew pins at SS up to 93.9 ps against
 top's placement meets its placed target (+0.4 ps, TNS 0, review D14) on the
 new pins. Its clock tree's upper levels are our own: a trunk to the band's
 centre, eight taps, a branch for the clock gates and a driver above each
-partition pin, balanced by delay buffers to about 735 ps with placement RC,
+partition pin, balanced by delay buffers to about 740 ps with placement RC,
 against 595 ps (review D13). The top's signals are held to M7, as the
 specification asks, on a 130 um band (die 460.6 by 354.2 um). Until this
 session the top's floorplan read the partition's pins from the LEF that the
