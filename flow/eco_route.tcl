@@ -159,6 +159,61 @@ if {$violations > 0 || $repair} {
         set strengths {2 BUFx2 3 BUFx3 4 BUFx4f 5 BUFx5 6 BUFx6f 8 BUFx8 10 BUFx10 12 BUFx12f 16 BUFx16f 24 BUFx24}
         set_max_transition [expr {0.9 * $grade_data_limit}] [current_design]
         set_max_transition -data_path [expr {0.9 * $grade_data_limit}] [all_clocks]
+
+        # Far input buffers moved to their ports
+        # An input port drives its wire with the SDC's BUFx2, so a buffer that
+        # placement left 35 um inland gave the port itself 92 ps at SS. Each
+        # port whose pin or single buffer is within 10% of the limit gets that
+        # buffer beside it, at twice its drive for the wire it now takes over.
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators
+        set text [sta::redirect_string_end]
+        set port_nets {}
+        foreach line [split $text \n] {
+            if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+                continue
+            }
+            set bterm [$block findBTerm $pin_name]
+            if {$bterm ne "NULL"} {
+                lappend port_nets [[$bterm getNet] getName]
+            } elseif {[llength [set pin [get_pins -quiet $pin_name]]] > 0} {
+                set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+                if {[llength [$net getBTerms]] > 0} {
+                    lappend port_nets [$net getName]
+                }
+            }
+        }
+        set core [$block getCoreArea]
+        set row_height [[lindex [$block getRows] 0] getSite]
+        set row_height [$row_height getHeight]
+        set moved_buffers {}
+        foreach name [lsort -unique $port_nets] {
+            set net [$block findNet $name]
+            set bterms [$net getBTerms]
+            set iterms [$net getITerms]
+            if {[llength $bterms] != 1 || [llength $iterms] != 1} {
+                continue
+            }
+            set inst [[lindex $iterms 0] getInst]
+            if {![regexp {^BUFx([0-9]+)f?(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> drive corner_suffix]} {
+                continue
+            }
+            set pin_box [[lindex $bterms 0] getBBox]
+            set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $row_height)}]
+            set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - $row_height)}]
+            set target BUFx[expr {$drive < 4 ? 4 : 2 * $drive}]$corner_suffix
+            if {[[ord::get_db] findMaster $target] eq "NULL"} {
+                set target BUFx[expr {$drive < 4 ? 4 : 2 * $drive}]f$corner_suffix
+            }
+            if {[[ord::get_db] findMaster $target] ne "NULL"} {
+                replace_cell [$inst getName] $target
+            }
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend moved_buffers [$inst getName]
+        }
+        utl::info FLW 986 "Port buffers moved beside their ports: [llength $moved_buffers]"
+
         set upsized 0
         for {set pass 0} {$pass < 3} {incr pass} {
             sta::redirect_string_begin
@@ -241,8 +296,11 @@ if {$violations > 0 || $repair} {
         # misses. The margin keeps new wires from tipping pins back over.
         estimate_parasitics -global_routing
         repair_design -slew_margin 20 -verbose
-        repair_timing -setup -setup_margin 0 -max_iterations 200 -verbose
-        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+        # Both repairs keep 10 ps of setup, since these estimates read up to
+        # 13 ps better than the extracted routes. With none kept, a hold cell
+        # on rst_n to a bank's ce_in left -4.9 ps at sign-off's extraction.
+        repair_timing -setup -setup_margin 10 -max_iterations 200 -verbose
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 10 -verbose
 
         # Slew nets split
         # The buffers and nets are made in odb after the repairs. Added ahead
@@ -323,7 +381,7 @@ if {$violations > 0 || $repair} {
         foreach inst [$block getInsts] {
             set name [$inst getName]
             if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
-                && [$inst getPlacementStatus] eq "PLACED"} {
+                && [$inst getPlacementStatus] eq "PLACED" && $name ni $moved_buffers} {
                 $inst setPlacementStatus LOCKED
                 lappend locked $inst
             }
@@ -370,7 +428,10 @@ if {$violations > 0 || $repair} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        global_route -end_incremental
+        # A few new buffers beside the north edge's ports overflowed the
+        # incremental route once (GRT-0116), so its overflow is left to the
+        # detailed router, whose report the next round reads.
+        global_route -end_incremental -allow_congestion
         set_routing_layers -signal $detail_layers
         detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $iterations -verbose 1
     }

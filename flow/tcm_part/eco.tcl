@@ -41,6 +41,7 @@ utl::info FLW 976 "Comb teeth removed: $teeth"
 # trial of this repair gave +2.8 ps setup and 49 slew misses (runs/).
 set eco_repair 1
 
-# Scan enable nets of more than 24 loads are split in the ECO. Their routed
-# slew is mostly wire, which upsizing the driver does not reach.
-set eco_scan_enable_fanout 24
+# Scan enable nets of more than 16 loads are split in the ECO. Their routed
+# slew is mostly wire, which upsizing the driver does not reach. At 24, a
+# 24-load net on a BUFx5 came to 93.9 ps at SS once the DMA pins moved.
+set eco_scan_enable_fanout 16
