@@ -101,9 +101,10 @@ $(1)-early-route: $(1)-place
 	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/early_route.tcl)
 
 # The route ECO rewrites 5_route.odb from the router's filled database, with
-# the parasitics that extract.tcl writes in a session of its own.
+# the parasitics that extract.tcl writes in a session of its own, and
+# eco_swap.tcl then swaps cells of paths still short to SLVT.
 $(1)-eco: $(1)-route
-	@$(call stage,$(1),eco,$(call results,$(1))/5_route.odb,$(stamps)/route flow/extract.tcl flow/eco_route.tcl $(wildcard flow/$(1)/eco.tcl)) \
+	@$(call stage,$(1),eco,$(call results,$(1))/5_route.odb,$(stamps)/route flow/extract.tcl flow/eco_route.tcl flow/eco_swap.tcl $(wildcard flow/$(1)/eco.tcl)) \
 	    $(MAKE) --no-print-directory $(1)-eco-run
 
 # The detailed router can stop on a pin of an untouched net that it finds no
@@ -123,6 +124,8 @@ $(1)-eco-run:
 	    fi; \
 	    echo "$$$$pin" >> $(call results,$(1))/5_eco_pins.txt; \
 	done
+	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_6_extract TCM_EXTRACT_STAGE=5_route)
+	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_7_swap)
 
 $(1)-final: $(1)-eco
 	@$(call stage,$(1),final,$(call results,$(1))/6_final.gds,$(stamps)/eco $(call route_hooks,$(1)) $(4)) \
