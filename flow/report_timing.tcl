@@ -6,6 +6,15 @@ set stage $::env(TCM_STAGE)
 # Intermediate stages have no SDC of their own: TCM_SDC_STAGE names one.
 set sdc_stage [expr {[info exists ::env(TCM_SDC_STAGE)] ? $::env(TCM_SDC_STAGE) : $stage}]
 load_design $stage.odb $sdc_stage.sdc
+
+# After the tree the port budgets follow the tree's mean arrival, which only
+# the level's own SDC sets up, so a stage written by the tree or later is
+# timed with that SDC and propagated clocks, as the tree stage's repair is.
+if {![string match {[123]_*} $stage]} {
+    set ::clock_tree_built 1
+    source $::env(TCM_SDC)
+    set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 set report $::env(REPORTS_DIR)/${stage}_timing.txt
