@@ -303,9 +303,12 @@ Found during implementation
        middle channel, are now interleaved with the store data too. The
        top's early global route then held 4,344 overflow after five extra
        iterations, against 22,894 with the old pins, most of it still by
-       the middle channel, so this stays open.
+       the middle channel. After the tree the top's global route ended at
+       375, with its last markers still there, so this stays open. The partition passes
+       sign-off with the new pins.
      - ``runs/10_partition_signoff_and_top_repair.rst``,
-       ``runs/17_dma_pins_and_stale_partition_master.rst`` (open)
+       ``runs/17_dma_pins_and_stale_partition_master.rst``,
+       ``runs/18_partition_eco_on_extracted_routes.rst`` (open)
    * - D10
      - The column merges' error registers sit beside the error log's logic in
        the band, but took their halfword masks from the enable tree in the

@@ -6,105 +6,110 @@ with the grade's derates unless noted, from placement parasitics with ideal
 clocks. Hold is at FF. Overflow is global-route overflow. DRC is the router's
 marker count. Areas are cell areas without macros.
 
-==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
-#   Run                                Stage      WNS ps  TNS ps      Hold ps  Overflow   DRC     Area um2  Cells
-==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
-1   ``tcm_part`` first synthesis, B 8  synthesis  n/a     n/a         n/a      n/a        n/a     2,677     20,630
-2   ``tcm_top`` first synthesis, B 8   synthesis  n/a     n/a         n/a      n/a        n/a     n/a       89,089
-3   ``tcm_top`` with clock gates       synthesis  n/a     n/a         n/a      n/a        n/a     11,380    66,094
-4   ``tcm_part`` placement             placement  -5.7    -5.7        -6.9     n/a        n/a     2,937     25,216
-5   ``tcm_top`` first placement        global     -391    n/a         n/a      48% tiles  n/a     n/a       ~114,000
-6   ``tcm_top`` second, resized        resize     -356.8  -103,763    -0.2     39% tiles  n/a     70,994*   ~128,000
-7   ``tcm_top`` second, legalized      placement  -747.9  -1,539,820  -0.4     n/a        n/a     n/a       111,401
-8   ``tcm_top`` split merge, copies    synthesis  n/a     n/a         n/a      n/a        n/a     38,702*   78,407
-9   ``tcm_part`` tree, bank on leaf    cts        -0.6    n/a         -64.8    n/a        n/a     n/a       31,214
-10  ``tcm_part`` tree, bank buffers    cts        -9.8    n/a         +6.1     n/a        n/a     n/a       ~31,000
-11  ``tcm_part`` global route, 10%     groute     n/a     n/a         n/a      0          n/a     n/a       ~31,000
-12  ``tcm_part`` detailed route        droute     n/a     n/a         n/a      n/a        23,477  n/a       ~31,000
-13  ``tcm_top`` fourth placement       resize     n/a     n/a         n/a      n/a        n/a     n/a       ~131,000
-14  ``tcm_top`` fifth placement        resize     -647.4  -5,971,064  -0.0     n/a        n/a     n/a       129,069
-15  ``tcm_part`` comb, density 0.55    groute     n/a     n/a         n/a      132        n/a     n/a       ~31,000
-16  ``tcm_part`` comb, density 0.48    placement  -1.7    -1.7        -5.4     0          n/a     3,474*    ~31,000
-17  ``tcm_part`` route probe           droute     n/a     n/a         n/a      0          11,510  n/a       ~31,000
-18  ``tcm_top`` sixth placement        placement  -402.8  -24,278     -0.2     n/a        n/a     n/a       ~113,000
-19  ``tcm_top`` sixth, repaired        placement  -90.2   -262        n/a      n/a        n/a     n/a       ~113,000
-20  ``tcm_top`` global route, sixth    groute     n/a     n/a         n/a      235,797    n/a     n/a       ~113,000
-21  ``tcm_top`` route, M7 at 10%       groute     n/a     n/a         n/a      206,406    n/a     n/a       ~113,000
-22  ``tcm_part`` detailed route        droute     n/a     n/a         n/a      0          467     n/a       ~31,000
-23  ``tcm_top`` south requests alone   groute     n/a     n/a         n/a      221,819    n/a     n/a       2,196*
-24  ``tcm_top`` signals M2 to M8       groute     n/a     n/a         n/a      2,554      n/a     n/a       ~113,000
-25  ``tcm_top`` same, M7 regions       groute     n/a     n/a         n/a      31,672     n/a     n/a       ~113,000
-26  ``tcm_part`` detailed route again  droute     n/a     n/a         n/a      0          252     n/a       ~31,000
-27  ``tcm_part`` tree, request hold    cts        +2.6    n/a         +9.9     n/a        n/a     n/a       27,941
-28  ``tcm_part`` detailed route        droute     n/a     n/a         n/a      0          4       n/a       27,941
-29  ``tcm_part`` route ECO, gaps       droute     n/a     n/a         n/a      n/a        0       n/a       27,941
-30  ``tcm_part`` first sign-off        finish     -17.9   -38.0       +3.7     n/a        0       6,652*    27,941
-31  ``tcm_top`` error registers moved  placement  -833.7  n/a         n/a      n/a        n/a     n/a       n/a
-32  ``tcm_top`` eighth, legalized      placement  -350.6  -33,746.7   n/a      n/a        n/a     71,879*   n/a
-33  ``tcm_top`` eighth, repaired       placement  -144.2  -7,967.5    -0.4     n/a        n/a     n/a       n/a
-34  ``tcm_top`` global route, eighth   groute     n/a     n/a         n/a      5,694      n/a     n/a       n/a
-35  ``tcm_top`` ninth, legalized       placement  -189.6  -12,600.9   n/a      n/a        n/a     n/a       n/a
-36  ``tcm_top`` ninth, repaired        placement  -48.0   -1,325.0    -0.3     n/a        n/a     71,377*   n/a
-37  ``tcm_top`` error log copies       placement  -184.0  -4,648.5    -0.2     n/a        n/a     n/a       n/a
-38  ``tcm_part`` electrical ECO        droute     -21.8   n/a         +5.5     n/a        0       n/a       n/a
-39  ``tcm_part`` route ECO, flow       droute     n/a     n/a         n/a      n/a        0       n/a       27,941
-40  ``tcm_top`` first tree, driven     cts        -283.8  -255,162.1  n/a      n/a        n/a     n/a       n/a
-41  ``tcm_top`` first tree             cts        -64.9   -137,945.7  -118.1   n/a        n/a     72,654*   n/a
-42  ``tcm_top`` global route, ninth    groute     n/a     n/a         n/a      6,391      n/a     n/a       n/a
-43  ``tcm_top`` column merges held     placement  -1179   -622,315.2  n/a      n/a        n/a     n/a       n/a
-44  ``tcm_top`` tenth, legalized       placement  -487.1  -44,790.1   n/a      n/a        n/a     n/a       n/a
-45  ``tcm_top`` tenth, repaired        placement  -189.1  -14,918.8   -0.1     n/a        n/a     n/a       n/a
-46  ``tcm_part`` tree, slew margin     cts        +19.6   n/a         +9.9     n/a        n/a     n/a       n/a
-47  ``tcm_part`` detailed route        droute     n/a     n/a         n/a      0          2       n/a       n/a
-48  ``tcm_part`` ECO, second try       droute     n/a     n/a         n/a      n/a        0       n/a       n/a
-49  ``tcm_part`` second sign-off       finish     -7.2    -7.2        +3.7     n/a        0       3,741.3   n/a
-50  ``tcm_part`` electrical ECO 2      droute     +2.3    0.0         +9.7     n/a        0       n/a       n/a
-51  ``tcm_part`` electrical ECO 3      droute     +2.8    0.0         +5.6     n/a        0       n/a       n/a
-52  ``tcm_part`` third sign-off        finish     +1.3    0.0         +5.6     n/a        0       3,759     n/a
-53  ``tcm_part`` ECO, 40% margin       droute     -145.4  n/a         n/a      n/a        n/a     n/a       n/a
-54  ``tcm_top`` tree, hold repair      cts        -177.2  -167,600.5  -309.6   n/a        n/a     n/a       n/a
-55  ``tcm_top`` tree, setup only       cts        -177.2  -167,600.5  -120.1   n/a        n/a     n/a       n/a
-56  ``tcm_top`` gates on the tree      cts        -229.5  -54,734.0   -135.4   n/a        n/a     n/a       n/a
-57  ``tcm_top`` same, own trunk        cts        -253.8  -82,373.1   -224.0   n/a        n/a     n/a       n/a
-58  ``tcm_top`` global route, tenth    groute     n/a     n/a         n/a      0          n/a     n/a       n/a
-59  ``tcm_top`` tree, hold on its own  cts        -177.2  -167,600.4  -94.4    n/a        n/a     n/a       n/a
-60  ``tcm_top`` hold with HB cells     cts        -180.8  -67,173.4   -88.1    n/a        n/a     n/a       n/a
-61  ``tcm_part`` fourth sign-off       finish     +2.1    0.0         +5.7     n/a        0       3,761     n/a
-62  ``tcm_top`` tree, hold with HB     cts        -177.2  -167,600.4  -89.2    n/a        n/a     n/a       n/a
-63  ``tcm_top`` global route, third    groute     n/a     n/a         n/a      0          n/a     n/a       n/a
-64  ``tcm_top`` first detailed route   droute     n/a     n/a         n/a      n/a        61,710  n/a       n/a
-65  ``tcm_top`` select copies, held    placement  -929.5  -201,106.5  n/a      n/a        n/a     n/a       n/a
-66  ``tcm_top`` copies under lanes     placement  -196.9  -21,304.4   -0.3     n/a        n/a     71,815*   n/a
-67  ``tcm_top`` first final report     finish     -1,063  -800,663.9  -193.4   n/a        61,710  n/a       n/a
-68  ``tcm_top`` strip tops, trial      placement  -25.1   -47.3       -0.3     n/a        n/a     71,835*   n/a
-69  ``tcm_top`` flow, error regs free  placement  -53.2   -639.2      -0.2     n/a        n/a     n/a       n/a
-70  ``tcm_top`` flow, error regs top   placement  -47.2   -71.2       n/a      n/a        n/a     n/a       n/a
-71  ``tcm_top`` flow, second repair    placement  +1.7    0.0         -0.2     n/a        n/a     n/a       n/a
-72  ``tcm_top`` first sign-off         finish     -2,133  n/a         -194.8   n/a        61,710  21,659    146,522
-73  ``tcm_top`` flat timing            finish     -417.3  n/a         -92.8    n/a        n/a     n/a       n/a
-74  ``tcm_part`` ECO, upsizing only    finish     pass    n/a         pass     n/a        0       n/a       n/a
-75  ``tcm_part`` ECO, with splits      finish     +2.0    n/a         +5.7     n/a        0       n/a       n/a
-76  ``tcm_top`` flow, main build       placement  +0.3    0.0         n/a      n/a        n/a     71,758*   n/a
-77  ``tcm_top`` stock tree, snapshot   cts        -684.5  -221,300    -399.1   n/a        n/a     n/a       n/a
-78  ``tcm_top`` own taps, unbalanced   cts        -132.9  -19,311     -142.4   n/a        n/a     n/a       n/a
-79  ``tcm_top`` taps, gates searched   cts        -106.7  -10,104     -159.1   n/a        n/a     n/a       n/a
-80  ``tcm_top`` gates on root, groups  cts        -93.3   -14,818     -149.3   n/a        n/a     n/a       n/a
-81  ``tcm_top`` own tree, band 100     cts        -39.3   -844.1      -58.6    n/a        n/a     n/a       ~134,000
-82  ``tcm_top`` M8 closed, band 100    groute     n/a     n/a         n/a      21,415     n/a     n/a       n/a
-83  ``tcm_top`` placement, band 130    placement  +0.4    0.0         n/a      n/a        n/a     n/a       n/a
-84  ``tcm_top`` own tree, band 130     cts        -44.4   -893.4      -46.8    n/a        n/a     n/a       n/a
-85  ``tcm_part`` DMA pins spread       placement  +7.9    n/a         n/a      n/a        n/a     n/a       n/a
-86  ``tcm_part`` route, DMA spread     droute     n/a     n/a         n/a      n/a        0       n/a       n/a
-87  ``tcm_part`` ECO, DMA spread       droute     -3.9    n/a         n/a      n/a        0       n/a       n/a
-88  ``tcm_part`` sign-off, DMA spread  finish     -4.9    -8.9        +6.3     n/a        0       3,810.8   n/a
-89  ``tcm_top`` placement, old master  placement  +0.5    0.0         n/a      n/a        n/a     n/a       n/a
-90  ``tcm_top`` tree, placement views  cts        -2,901  n/a         n/a      n/a        n/a     n/a       n/a
-91  ``tcm_top`` early route, old pins  groute     n/a     n/a         n/a      22,894     n/a     n/a       n/a
-92  ``tcm_top`` tree, old master       cts        -50.4   n/a         -62.5    n/a        n/a     n/a       n/a
-93  ``tcm_top`` placement, new pins    placement  +0.4    0.0         n/a      n/a        n/a     n/a       n/a
-94  ``tcm_top`` early route, new pins  groute     n/a     n/a         n/a      722        n/a     n/a       n/a
-95  ``tcm_top`` tree, new pins         cts        -31.4   n/a         -59.3    n/a        n/a     n/a       n/a
-==  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
+===  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
+#    Run                                Stage      WNS ps  TNS ps      Hold ps  Overflow   DRC     Area um2  Cells
+===  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
+1    ``tcm_part`` first synthesis, B 8  synthesis  n/a     n/a         n/a      n/a        n/a     2,677     20,630
+2    ``tcm_top`` first synthesis, B 8   synthesis  n/a     n/a         n/a      n/a        n/a     n/a       89,089
+3    ``tcm_top`` with clock gates       synthesis  n/a     n/a         n/a      n/a        n/a     11,380    66,094
+4    ``tcm_part`` placement             placement  -5.7    -5.7        -6.9     n/a        n/a     2,937     25,216
+5    ``tcm_top`` first placement        global     -391    n/a         n/a      48% tiles  n/a     n/a       ~114,000
+6    ``tcm_top`` second, resized        resize     -356.8  -103,763    -0.2     39% tiles  n/a     70,994*   ~128,000
+7    ``tcm_top`` second, legalized      placement  -747.9  -1,539,820  -0.4     n/a        n/a     n/a       111,401
+8    ``tcm_top`` split merge, copies    synthesis  n/a     n/a         n/a      n/a        n/a     38,702*   78,407
+9    ``tcm_part`` tree, bank on leaf    cts        -0.6    n/a         -64.8    n/a        n/a     n/a       31,214
+10   ``tcm_part`` tree, bank buffers    cts        -9.8    n/a         +6.1     n/a        n/a     n/a       ~31,000
+11   ``tcm_part`` global route, 10%     groute     n/a     n/a         n/a      0          n/a     n/a       ~31,000
+12   ``tcm_part`` detailed route        droute     n/a     n/a         n/a      n/a        23,477  n/a       ~31,000
+13   ``tcm_top`` fourth placement       resize     n/a     n/a         n/a      n/a        n/a     n/a       ~131,000
+14   ``tcm_top`` fifth placement        resize     -647.4  -5,971,064  -0.0     n/a        n/a     n/a       129,069
+15   ``tcm_part`` comb, density 0.55    groute     n/a     n/a         n/a      132        n/a     n/a       ~31,000
+16   ``tcm_part`` comb, density 0.48    placement  -1.7    -1.7        -5.4     0          n/a     3,474*    ~31,000
+17   ``tcm_part`` route probe           droute     n/a     n/a         n/a      0          11,510  n/a       ~31,000
+18   ``tcm_top`` sixth placement        placement  -402.8  -24,278     -0.2     n/a        n/a     n/a       ~113,000
+19   ``tcm_top`` sixth, repaired        placement  -90.2   -262        n/a      n/a        n/a     n/a       ~113,000
+20   ``tcm_top`` global route, sixth    groute     n/a     n/a         n/a      235,797    n/a     n/a       ~113,000
+21   ``tcm_top`` route, M7 at 10%       groute     n/a     n/a         n/a      206,406    n/a     n/a       ~113,000
+22   ``tcm_part`` detailed route        droute     n/a     n/a         n/a      0          467     n/a       ~31,000
+23   ``tcm_top`` south requests alone   groute     n/a     n/a         n/a      221,819    n/a     n/a       2,196*
+24   ``tcm_top`` signals M2 to M8       groute     n/a     n/a         n/a      2,554      n/a     n/a       ~113,000
+25   ``tcm_top`` same, M7 regions       groute     n/a     n/a         n/a      31,672     n/a     n/a       ~113,000
+26   ``tcm_part`` detailed route again  droute     n/a     n/a         n/a      0          252     n/a       ~31,000
+27   ``tcm_part`` tree, request hold    cts        +2.6    n/a         +9.9     n/a        n/a     n/a       27,941
+28   ``tcm_part`` detailed route        droute     n/a     n/a         n/a      0          4       n/a       27,941
+29   ``tcm_part`` route ECO, gaps       droute     n/a     n/a         n/a      n/a        0       n/a       27,941
+30   ``tcm_part`` first sign-off        finish     -17.9   -38.0       +3.7     n/a        0       6,652*    27,941
+31   ``tcm_top`` error registers moved  placement  -833.7  n/a         n/a      n/a        n/a     n/a       n/a
+32   ``tcm_top`` eighth, legalized      placement  -350.6  -33,746.7   n/a      n/a        n/a     71,879*   n/a
+33   ``tcm_top`` eighth, repaired       placement  -144.2  -7,967.5    -0.4     n/a        n/a     n/a       n/a
+34   ``tcm_top`` global route, eighth   groute     n/a     n/a         n/a      5,694      n/a     n/a       n/a
+35   ``tcm_top`` ninth, legalized       placement  -189.6  -12,600.9   n/a      n/a        n/a     n/a       n/a
+36   ``tcm_top`` ninth, repaired        placement  -48.0   -1,325.0    -0.3     n/a        n/a     71,377*   n/a
+37   ``tcm_top`` error log copies       placement  -184.0  -4,648.5    -0.2     n/a        n/a     n/a       n/a
+38   ``tcm_part`` electrical ECO        droute     -21.8   n/a         +5.5     n/a        0       n/a       n/a
+39   ``tcm_part`` route ECO, flow       droute     n/a     n/a         n/a      n/a        0       n/a       27,941
+40   ``tcm_top`` first tree, driven     cts        -283.8  -255,162.1  n/a      n/a        n/a     n/a       n/a
+41   ``tcm_top`` first tree             cts        -64.9   -137,945.7  -118.1   n/a        n/a     72,654*   n/a
+42   ``tcm_top`` global route, ninth    groute     n/a     n/a         n/a      6,391      n/a     n/a       n/a
+43   ``tcm_top`` column merges held     placement  -1179   -622,315.2  n/a      n/a        n/a     n/a       n/a
+44   ``tcm_top`` tenth, legalized       placement  -487.1  -44,790.1   n/a      n/a        n/a     n/a       n/a
+45   ``tcm_top`` tenth, repaired        placement  -189.1  -14,918.8   -0.1     n/a        n/a     n/a       n/a
+46   ``tcm_part`` tree, slew margin     cts        +19.6   n/a         +9.9     n/a        n/a     n/a       n/a
+47   ``tcm_part`` detailed route        droute     n/a     n/a         n/a      0          2       n/a       n/a
+48   ``tcm_part`` ECO, second try       droute     n/a     n/a         n/a      n/a        0       n/a       n/a
+49   ``tcm_part`` second sign-off       finish     -7.2    -7.2        +3.7     n/a        0       3,741.3   n/a
+50   ``tcm_part`` electrical ECO 2      droute     +2.3    0.0         +9.7     n/a        0       n/a       n/a
+51   ``tcm_part`` electrical ECO 3      droute     +2.8    0.0         +5.6     n/a        0       n/a       n/a
+52   ``tcm_part`` third sign-off        finish     +1.3    0.0         +5.6     n/a        0       3,759     n/a
+53   ``tcm_part`` ECO, 40% margin       droute     -145.4  n/a         n/a      n/a        n/a     n/a       n/a
+54   ``tcm_top`` tree, hold repair      cts        -177.2  -167,600.5  -309.6   n/a        n/a     n/a       n/a
+55   ``tcm_top`` tree, setup only       cts        -177.2  -167,600.5  -120.1   n/a        n/a     n/a       n/a
+56   ``tcm_top`` gates on the tree      cts        -229.5  -54,734.0   -135.4   n/a        n/a     n/a       n/a
+57   ``tcm_top`` same, own trunk        cts        -253.8  -82,373.1   -224.0   n/a        n/a     n/a       n/a
+58   ``tcm_top`` global route, tenth    groute     n/a     n/a         n/a      0          n/a     n/a       n/a
+59   ``tcm_top`` tree, hold on its own  cts        -177.2  -167,600.4  -94.4    n/a        n/a     n/a       n/a
+60   ``tcm_top`` hold with HB cells     cts        -180.8  -67,173.4   -88.1    n/a        n/a     n/a       n/a
+61   ``tcm_part`` fourth sign-off       finish     +2.1    0.0         +5.7     n/a        0       3,761     n/a
+62   ``tcm_top`` tree, hold with HB     cts        -177.2  -167,600.4  -89.2    n/a        n/a     n/a       n/a
+63   ``tcm_top`` global route, third    groute     n/a     n/a         n/a      0          n/a     n/a       n/a
+64   ``tcm_top`` first detailed route   droute     n/a     n/a         n/a      n/a        61,710  n/a       n/a
+65   ``tcm_top`` select copies, held    placement  -929.5  -201,106.5  n/a      n/a        n/a     n/a       n/a
+66   ``tcm_top`` copies under lanes     placement  -196.9  -21,304.4   -0.3     n/a        n/a     71,815*   n/a
+67   ``tcm_top`` first final report     finish     -1,063  -800,663.9  -193.4   n/a        61,710  n/a       n/a
+68   ``tcm_top`` strip tops, trial      placement  -25.1   -47.3       -0.3     n/a        n/a     71,835*   n/a
+69   ``tcm_top`` flow, error regs free  placement  -53.2   -639.2      -0.2     n/a        n/a     n/a       n/a
+70   ``tcm_top`` flow, error regs top   placement  -47.2   -71.2       n/a      n/a        n/a     n/a       n/a
+71   ``tcm_top`` flow, second repair    placement  +1.7    0.0         -0.2     n/a        n/a     n/a       n/a
+72   ``tcm_top`` first sign-off         finish     -2,133  n/a         -194.8   n/a        61,710  21,659    146,522
+73   ``tcm_top`` flat timing            finish     -417.3  n/a         -92.8    n/a        n/a     n/a       n/a
+74   ``tcm_part`` ECO, upsizing only    finish     pass    n/a         pass     n/a        0       n/a       n/a
+75   ``tcm_part`` ECO, with splits      finish     +2.0    n/a         +5.7     n/a        0       n/a       n/a
+76   ``tcm_top`` flow, main build       placement  +0.3    0.0         n/a      n/a        n/a     71,758*   n/a
+77   ``tcm_top`` stock tree, snapshot   cts        -684.5  -221,300    -399.1   n/a        n/a     n/a       n/a
+78   ``tcm_top`` own taps, unbalanced   cts        -132.9  -19,311     -142.4   n/a        n/a     n/a       n/a
+79   ``tcm_top`` taps, gates searched   cts        -106.7  -10,104     -159.1   n/a        n/a     n/a       n/a
+80   ``tcm_top`` gates on root, groups  cts        -93.3   -14,818     -149.3   n/a        n/a     n/a       n/a
+81   ``tcm_top`` own tree, band 100     cts        -39.3   -844.1      -58.6    n/a        n/a     n/a       ~134,000
+82   ``tcm_top`` M8 closed, band 100    groute     n/a     n/a         n/a      21,415     n/a     n/a       n/a
+83   ``tcm_top`` placement, band 130    placement  +0.4    0.0         n/a      n/a        n/a     n/a       n/a
+84   ``tcm_top`` own tree, band 130     cts        -44.4   -893.4      -46.8    n/a        n/a     n/a       n/a
+85   ``tcm_part`` DMA pins spread       placement  +7.9    n/a         n/a      n/a        n/a     n/a       n/a
+86   ``tcm_part`` route, DMA spread     droute     n/a     n/a         n/a      n/a        0       n/a       n/a
+87   ``tcm_part`` ECO, DMA spread       droute     -3.9    n/a         n/a      n/a        0       n/a       n/a
+88   ``tcm_part`` sign-off, DMA spread  finish     -4.9    -8.9        +6.3     n/a        0       3,810.8   n/a
+89   ``tcm_top`` placement, old master  placement  +0.5    0.0         n/a      n/a        n/a     n/a       n/a
+90   ``tcm_top`` tree, placement views  cts        -2,901  n/a         n/a      n/a        n/a     n/a       n/a
+91   ``tcm_top`` early route, old pins  groute     n/a     n/a         n/a      22,894     n/a     n/a       n/a
+92   ``tcm_top`` tree, old master       cts        -50.4   n/a         -62.5    n/a        n/a     n/a       n/a
+93   ``tcm_top`` placement, new pins    placement  +0.4    0.0         n/a      n/a        n/a     n/a       n/a
+94   ``tcm_top`` early route, new pins  groute     n/a     n/a         n/a      722        n/a     n/a       n/a
+95   ``tcm_top`` tree, new pins         cts        -31.4   n/a         -59.3    n/a        n/a     n/a       n/a
+96   ``tcm_part`` ECO, ports moved      droute     -4.2    n/a         n/a      n/a        0       n/a       n/a
+97   ``tcm_part`` sign-off, SLVT swap   finish     +5.3    0.0         +3.9     n/a        0       3,817.7   n/a
+98   ``tcm_top`` route after the tree   groute     n/a     n/a         n/a      375        n/a     n/a       n/a
+99   ``tcm_top`` tree, whole stage      cts        -161.2  -43,365.4   -198.2   n/a        n/a     n/a       n/a
+100  ``tcm_top`` placement, new views   placement  +0.6    0.0         n/a      n/a        n/a     n/a       n/a
+===  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
 the end of the session (at iteration 5, at least 20,000 congested gcells, 90%
@@ -200,6 +205,15 @@ tree stage on a copy of row 89's database, with views from the
 partition's tree database, stopped in its hold step at the pins (RSZ-3017);
 its figures are from before that step. Row 95's figures are after the
 repair, before the hold step at the pins.
+
+Rows 96 to 100 are in *Partition ECO on extracted routes, and the top's
+route after the tree*. Row 96 is the route ECO alone on a scratch copy,
+its WNS the flow's final report. Row 97's figures are sign-off's. Row 98 is
+the global route of row 95's database, from the router's final table; the
+stage stopped before writing its database. Row 99 is row 95's database
+timed by ``flow/report_timing.tcl`` with the tree's port budgets, after the
+tree stage's hold step at the pins, with placement RC. Row 100 is the top
+placed again on the views of row 97's partition.
 
 Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
 placement* (row 4), *Other bank counts*, and *Top placement and global route*

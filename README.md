@@ -13,29 +13,31 @@ its own clock.
 
 ![Top placed with the DMA pins spread](runs/pictures/tcm_top_place17.png)
 
-**Status: not signed off.** The partition was rebuilt this session with its
-DMA data pins spread along its north edge, and its full `signoff run` now
-ends `SIGNOFF FAIL` on two checks: 25 slew pins at SS up to 93.9 ps against
-90 ps, and setup -4.9 ps at SS on a reset path through a hold cell (hold
-+6.3 ps at FF, 25 checks pass). With the old pin order it had passed. The
-top's placement meets its placed target (+0.4 ps, TNS 0, review D14) on the
-new pins. Its clock tree's upper levels are our own: a trunk to the band's
+**Status: not signed off.** The partition passes its full `signoff run`
+(`SIGNOFF PASS`) with its DMA data pins spread along its north edge, after
+two changes to its route ECO this session: input buffers that stood far
+from their ports move beside them, and a new step swaps slew drivers and
+the cells of paths still short of setup to SLVT on the extracted routes.
+The top is being rebuilt on the new partition views. Its last tree, on the
+previous views, left setup -31.4 ps and hold -59.3 ps after its own repair,
+and the whole stage's database reads setup -160.7 ps and hold -198.2 ps with
+placement RC, from up to 350 ps of skew between the merge, the load queue
+and its output registers. Its global route after the tree came down to 375
+overflow, with the router's last markers by the middle channel, and then stopped in one of
+ORFS's incremental routes before writing its database. The top's clock
+tree's upper levels are our own: a trunk to the band's
 centre, eight taps, a branch for the clock gates and a driver above each
 partition pin, balanced by delay buffers to about 740 ps with placement RC,
 against 595 ps (review D13). The top's signals are held to M7, as the
-specification asks, on a 130 um band (die 460.6 by 354.2 um). Until this
-session the top's floorplan read the partition's pins from the LEF that the
-top's synthesis had seen, so the first two top placements on the new pins
-still had the old ones. The flow now resynthesizes the top when the
-partition's views change. The early global route of the top on the new pins,
-with M8 closed, overflows by 722 (12,405 with the old pins), over the north
-partitions' inner corners by the middle channel. The top has not been routed
-again. The top's only full `signoff run` so far is on the old RTL's first
-route, and ends `SIGNOFF FAIL` with 17 checks passing. The run records are
-*Crossing registers at the strip tops, and the top's first sign-off*, *The
-top's own clock trunk, and signals held to M7* and *DMA pins spread, and the
-top's stale partition master*. The table below says which run gave each
-figure; all figures come from commits up to the README's own.
+specification asks, on a 130 um band (die 460.6 by 354.2 um). The top has
+not been routed in detail since its first route on the old RTL, whose only
+full `signoff run` ended `SIGNOFF FAIL` with 17 checks passing. The run
+records are *Crossing registers at the strip tops, and the top's first
+sign-off*, *The top's own clock trunk, and signals held to M7*, *DMA pins
+spread, and the top's stale partition master* and *Partition ECO on
+extracted routes, and the top's route after the tree*. The table below says
+which run gave each figure; all figures come from commits up to the
+README's own.
 
 ## Targets
 
@@ -47,21 +49,21 @@ figure; all figures come from commits up to the README's own.
 | Mutants | 26 of 30, 14 of 20 control | passed at both levels; top passed after the reset copies with survivors 11, 22 and control 111, listed in `runs/05_mutants.rst` | signoff mutants |
 | Setup at SS with derates, partition placed | no worse than -47 ps | -1.7 ps setup, -5.4 ps hold (density 0.48 with the comb) | `runs/08_crossbar_comb_and_top_legal.rst` |
 | Setup and hold, partition after the tree | no worse than -47 ps, hold met | setup +19.6 ps against a 20 ps margin, hold +9.9 ps against 10 ps (flow figures, placement parasitics) | `runs/12_reset_copies_and_clock_root.rst` |
-| Partition detailed route | no violations | 0 after the route with the DMA pins spread (67 min on 8 threads), 0 after the route ECO (one round); 2 after the route with slew margin on the old pins | `make tcm_part-final`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/12_reset_copies_and_clock_root.rst` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL with the DMA pins spread: 25 checks pass, setup -4.9 ps at SS (rst_n to a bank's ce_in through a hold cell), 25 slew pins at SS up to 93.9 ps, hold +6.3 ps at FF; the old pin order passed (27 checks, setup +2.0 ps, hold +5.7 ps) | `signoff run signoff/tcm_part.toml -j 4 --record`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/15_crossing_registers_and_first_top_signoff.rst` |
+| Partition detailed route | no violations | 0 after the route with the DMA pins spread (67 min on 8 threads), 0 after the route ECO (830 nets routed again, 3,110 markers to none in seven iterations); 2 after the route with slew margin on the old pins | `make tcm_part-final`, `runs/18_partition_eco_on_extracted_routes.rst`, `runs/17_dma_pins_and_stale_partition_master.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the DMA pins spread, after the ECO's port buffer moves and the swap to SLVT: 27 checks pass, setup +5.3 ps at SS, hold +3.9 ps at FF; the ECO alone had failed with setup -4.9 ps and 25 slew pins | `signoff run signoff/tcm_part.toml -j 4 --record`, `runs/18_partition_eco_on_extracted_routes.rst`, `runs/17_dma_pins_and_stale_partition_master.rst` |
 | Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG +7.9, MX +0.2, RC +19.6, GR +15.6 ps placed and repaired (strip-top trial); AG +7.7, MX +13.2, RC +26.6, GR +38.4 ps on the flow's placement | `runs/15_crossing_registers_and_first_top_signoff.rst` |
 | Setup at SS with derates, top whole | no worse than -47 ps | -25.1 ps placed and repaired (TNS -47.3 ps, MG -4.4, LD -25.1) with the crossing registers at the strip tops (trial); +1.7 ps, TNS 0 (MG +319.6, LD +1.7, DMA +9.1) on the flow's placement with the error registers there too and a second repair, +0.3 ps, TNS 0 on its rerun in the main build; +0.4 ps, TNS 0 with the 130 um band; +0.4 ps, TNS 0 with the DMA pins spread | `runs/15_crossing_registers_and_first_top_signoff.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst`, `runs/17_dma_pins_and_stale_partition_master.rst` |
-| Setup and hold, top after the tree | no worse than -47 ps, hold met | setup -31.4 ps and hold -59.3 ps after the repair with the DMA pins spread (setup -89.0 ps before it, 12,712 hold buffers), then delay cells at 2,095 hold pins, hold after them not measured; setup -44.4 ps, hold -46.8 ps (TNS -10,902 ps) after 2,713 hold cells and 1,054 resizes, with our own trunk and taps on the 130 um band (flow estimates); -39.3 and -58.7 ps on the 100 um band | `make tcm_top-cts`, `runs/16_top_clock_trunk_and_signal_layers.rst`, `runs/17_dma_pins_and_stale_partition_master.rst` |
+| Setup and hold, top after the tree | no worse than -47 ps, hold met | setup -31.4 ps and hold -59.3 ps after the repair with the DMA pins spread (setup -89.0 ps before it, 12,712 hold buffers), then delay cells at 2,095 hold pins; the whole stage's database read by `flow/report_timing.tcl` with the tree's port budgets: setup -160.7 ps at SS (merge error registers clocked at 1,109.9 ps into the load queue at 768.8 ps) and hold -198.2 ps at FF (load queue into `v0_data_r`, 352 ps of skew); setup -44.4 ps, hold -46.8 ps (TNS -10,902 ps) after 2,713 hold cells and 1,054 resizes, with our own trunk and taps on the 130 um band (flow estimates); -39.3 and -58.7 ps on the 100 um band | `make tcm_top-cts`, `runs/16_top_clock_trunk_and_signal_layers.rst`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/18_partition_eco_on_extracted_routes.rst` |
 | Top cells at synthesis | 51,000 logic cells (1.5 x 34,000) | 74,832 logic cells with the rotate select copies (79,551 in all), open | signoff size (first full sign-off) |
 | Partition cells at synthesis | 72,000 logic cells (1.5 x 48,000) | 17,098 | signoff size |
-| SLVT share per level | at most 35% | partition 14.4% routed after the ECO, top 7.1% on its first route | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
+| SLVT share per level | at most 35% | partition 14.3% after the swap to SLVT, top 7.1% on its first route | `scripts/layout_checks.sh`, `doc/layout_checks.rst`, `runs/18_partition_eco_on_extracted_routes.rst` |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | signoff coverage, `doc/coverage.rst` |
 | Control outputs after reset | none unknown | none unknown | `scripts/reset_x_check.sh`, `doc/checks.rst` |
-| Scan chains shift | every chain | 8 of 8 partition chains (placed, after the tree, and routed after the ECO, longest 316 flops), 88 of 88 top chains on the first route (longest 410 flops) | `scripts/scan_shift.sh`, `doc/checks.rst` |
+| Scan chains shift | every chain | 8 of 8 partition chains (placed, after the tree, routed after the ECO, and after the swap to SLVT, longest 316 flops), 88 of 88 top chains on the first route (longest 410 flops) | `scripts/scan_shift.sh`, `doc/checks.rst` |
 | Insertion delay, skew | 595 ps, 100 ps | flat on the first route: insertion 569.9 ps at SS (met), skew 260.0 ps at SS and 163.5 ps at FF (missed); our own tree on the 130 um band with placement RC: registers 722.3 to 772.9 ps (1% to 99%), latest 777.6 ps, partition pins 518.0 to 528.6 ps (their registers about 215 ps later), not yet routed | `scripts/flat_timing.sh`, `doc/checks.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst` |
 | Static IR drop (partition 0.5%, top 2.0%) | 2.5% per rail | partition 1.52 mV VDD, 1.20 mV VSS (0.22%, 0.17%); the top's first sign-off fed its grid over all M9 pins and counted the partitions at 0 W, so the combined 0.23% is not a measure of the top's share; the top's configuration now feeds it at points under assumed 16 um pads on a 50 um grid (`scripts/ir_sources.tcl`), not yet run | signoff ir, `scripts/combined_ir.py`, `runs/15_crossing_registers_and_first_top_signoff.rst` |
-| Clock nets above leaf level | M5/M6 partition, M6/M7 top | partition fails: 6 of 30 nets over their allowance, 137.0 of 1,267.3 um on M4 (route with the clock pin buffer); top fails on its first route: 96 of 368 nets over, 4,151.5 of 24,750.8 um off M6 and M7 | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
-| Top global route | no overflow, signals on M2 to M7 | with M8 closed to signals, before the tree: 722 with the DMA pins spread (mostly M6, over the north partitions' inner corners); 12,405 on the 130 um band and 21,415 on the 100 um band with the old pins; the earlier routes without overflow used M8 for signals | `make tcm_top-early-route`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst` |
+| Clock nets above leaf level | M5/M6 partition, M6/M7 top | partition fails: 5 of 31 nets over their allowance, 141.5 of 1,277.4 um off M5 and M6 (108.9 um on M4) after the swap to SLVT; top fails on its first route: 96 of 368 nets over, 4,151.5 of 24,750.8 um off M6 and M7 | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
+| Top global route | no overflow, signals on M2 to M7 | with M8 closed to signals: 375 after the tree (M6 247, M7 128, 3.5 hours), then the stage stopped in ORFS's incremental route (GRT-0116) before writing its database; before the tree 722 with the DMA pins spread (mostly M6, over the north partitions' inner corners); 12,405 on the 130 um band and 21,415 on the 100 um band with the old pins; the earlier routes without overflow used M8 for signals | `make tcm_top-route`, `make tcm_top-early-route`, `runs/18_partition_eco_on_extracted_routes.rst`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst` |
 | Top detailed route | no violations | 61,710 after two iterations on 8 threads (first pass, ECO left out), 146,568 after the first; 40.5 GB; 6,877 nets had signal wire on M8 (sign-off routing check) | `make -o tcm_top-place tcm_top-final`, `runs/14_top_route_and_select_copies.rst` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the first route (old RTL): 17 checks pass; slack, electrical, clocks, macros, routing, drc, lvs and record fail, and structure, crossings and exceptions were fixed and pass on a rerun of those checks | `signoff run signoff/tcm_top.toml -j 8`, `runs/15_crossing_registers_and_first_top_signoff.rst` |
 | Flat timing across the levels | setup and hold met | hold -127.3 ps at SS and -92.8 ps at FF on the first route; setup -417.3 ps on scan paths that functional mode now times over ten cycles | `scripts/flat_timing.sh`, `doc/checks.rst` |
