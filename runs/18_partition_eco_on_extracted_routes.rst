@@ -143,9 +143,30 @@ the same floorplan (LEF unchanged). Placement ended at +0.6 ps, TNS 0,
 from -96.4 ps and TNS -8,555.8 ps after legalization, with global placement
 taking 45 minutes. ``make tcm_top-cts NUM_CORES=4`` followed.
 
-Its tree stage's first balancing pass put the 22 groups' medians at 603.9
-to 735.6 ps with the mark at 735.6 ps and 99 delay buffers, and the second
-at 719.3 to 740.5 ps with 5 more.
+The tree stage (60 minutes on 4 threads) balanced the 22 groups' medians
+to 723.5 to 741.3 ps with the mark at 735.6 ps and 104 delay buffers in two
+passes. Its repair then ran as in record 17:
+
+=============================  ==============  ==============
+Tree stage                     Record 17       New views
+=============================  ==============  ==============
+Group medians after balancing  728.5-745.0 ps  723.5-741.3 ps
+Setup before the repair        -89.0 ps        -99.6 ps
+Setup after the repair         -31.4 ps        -35.1 ps
+Hold before the hold repair    -131.1 ps       -128.1 ps
+Hold after the hold repair     -59.3 ps        -57.3 ps
+Hold buffers                   12,712          6,811
+Pins given a delay cell        2,002 and 93    1,593 and 50
+Partition pins left            10              14
+=============================  ==============  ==============
+
+``flow/report_timing.tcl`` on the new ``4_cts.odb`` (``build/scratch/tt18b``)
+reads the same pattern as on record 17's, described below: setup -200.8 ps
+at SS from ``u_merge_east.error_q[60]`` (clock pin at 1,128.3 ps) into the
+load queue (761.3 ps), -131.4 ps on ``rst_n``, hold -194.6 ps at FF from the
+load queue (552.4 ps) into ``u_load.v0_data_r[256]`` (901.8 ps), and TNS
+-19,109.9 ps. The stage's own figures after its repair are far better, and
+we have not found which of the two timings differs from the other's setup.
 
 Timing of the tree stage's database
 -----------------------------------
@@ -190,7 +211,10 @@ flow's timing of the top after the tree can't meet ``rst_n``'s one-cycle
 maximum delay while its input delay carries the tree's mean arrival; how
 sign-off times that path is not checked. The skew of up to 350 ps between
 the merge error registers, the load queue and its output registers is the
-tree's open item (review D13) and was not worked on.
+tree's open item (review D13) and was not worked on. The tree stage's
+own figures after its repair (-35.1 ps and -57.3 ps) and the stage timing
+script's on the same database (-200.8 ps and -194.6 ps) disagree, and we
+have not found why.
 
 The partition's ECO and swap ran in scratch work homes, and their results
 were copied into the main build with the stamps renewed, not rerun there.

@@ -109,6 +109,7 @@ marker count. Areas are cell areas without macros.
 98   ``tcm_top`` route after the tree   groute     n/a     n/a         n/a      375        n/a     n/a       n/a
 99   ``tcm_top`` tree, whole stage      cts        -161.2  -43,365.4   -198.2   n/a        n/a     n/a       n/a
 100  ``tcm_top`` placement, new views   placement  +0.6    0.0         n/a      n/a        n/a     n/a       n/a
+101  ``tcm_top`` tree, new views        cts        -35.1   n/a         -57.3    n/a        n/a     n/a       n/a
 ===  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
@@ -206,14 +207,17 @@ partition's tree database, stopped in its hold step at the pins (RSZ-3017);
 its figures are from before that step. Row 95's figures are after the
 repair, before the hold step at the pins.
 
-Rows 96 to 100 are in *Partition ECO on extracted routes, and the top's
+Rows 96 to 101 are in *Partition ECO on extracted routes, and the top's
 route after the tree*. Row 96 is the route ECO alone on a scratch copy,
 its WNS the flow's final report. Row 97's figures are sign-off's. Row 98 is
 the global route of row 95's database, from the router's final table; the
 stage stopped before writing its database. Row 99 is row 95's database
 timed by ``flow/report_timing.tcl`` with the tree's port budgets, after the
 tree stage's hold step at the pins, with placement RC. Row 100 is the top
-placed again on the views of row 97's partition.
+placed again on the views of row 97's partition, and row 101 its tree
+stage, with figures after the repair and before the hold step at the pins.
+The same stage's database timed like row 99 reads setup -200.8 ps, hold
+-194.6 ps and TNS -19,109.9 ps.
 
 Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
 placement* (row 4), *Other bank counts*, and *Top placement and global route*

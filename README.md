@@ -18,11 +18,11 @@ its own clock.
 two changes to its route ECO this session: input buffers that stood far
 from their ports move beside them, and a new step swaps slew drivers and
 the cells of paths still short of setup to SLVT on the extracted routes.
-The top is being rebuilt on the new partition views. Its last tree, on the
-previous views, left setup -31.4 ps and hold -59.3 ps after its own repair,
-and the whole stage's database reads setup -160.7 ps and hold -198.2 ps with
-placement RC, from up to 350 ps of skew between the merge, the load queue
-and its output registers. Its global route after the tree came down to 375
+The top was placed again on the new partition views (+0.6 ps, TNS 0), and
+its tree stage left setup -35.1 ps and hold -57.3 ps after its own repair,
+while the whole stage's database reads setup -200.8 ps and hold -194.6 ps
+with placement RC, from about 350 ps of skew between the merge, the load
+queue and its output registers. Its previous tree gave the same picture. Its global route after the tree came down to 375
 overflow, with the router's last markers by the middle channel, and then stopped in one of
 ORFS's incremental routes before writing its database. The top's clock
 tree's upper levels are our own: a trunk to the band's
@@ -52,8 +52,8 @@ README's own.
 | Partition detailed route | no violations | 0 after the route with the DMA pins spread (67 min on 8 threads), 0 after the route ECO (830 nets routed again, 3,110 markers to none in seven iterations); 2 after the route with slew margin on the old pins | `make tcm_part-final`, `runs/18_partition_eco_on_extracted_routes.rst`, `runs/17_dma_pins_and_stale_partition_master.rst` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the DMA pins spread, after the ECO's port buffer moves and the swap to SLVT: 27 checks pass, setup +5.3 ps at SS, hold +3.9 ps at FF; the ECO alone had failed with setup -4.9 ps and 25 slew pins | `signoff run signoff/tcm_part.toml -j 4 --record`, `runs/18_partition_eco_on_extracted_routes.rst`, `runs/17_dma_pins_and_stale_partition_master.rst` |
 | Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG +7.9, MX +0.2, RC +19.6, GR +15.6 ps placed and repaired (strip-top trial); AG +7.7, MX +13.2, RC +26.6, GR +38.4 ps on the flow's placement | `runs/15_crossing_registers_and_first_top_signoff.rst` |
-| Setup at SS with derates, top whole | no worse than -47 ps | -25.1 ps placed and repaired (TNS -47.3 ps, MG -4.4, LD -25.1) with the crossing registers at the strip tops (trial); +1.7 ps, TNS 0 (MG +319.6, LD +1.7, DMA +9.1) on the flow's placement with the error registers there too and a second repair, +0.3 ps, TNS 0 on its rerun in the main build; +0.4 ps, TNS 0 with the 130 um band; +0.4 ps, TNS 0 with the DMA pins spread | `runs/15_crossing_registers_and_first_top_signoff.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst`, `runs/17_dma_pins_and_stale_partition_master.rst` |
-| Setup and hold, top after the tree | no worse than -47 ps, hold met | setup -31.4 ps and hold -59.3 ps after the repair with the DMA pins spread (setup -89.0 ps before it, 12,712 hold buffers), then delay cells at 2,095 hold pins; the whole stage's database read by `flow/report_timing.tcl` with the tree's port budgets: setup -160.7 ps at SS (merge error registers clocked at 1,109.9 ps into the load queue at 768.8 ps) and hold -198.2 ps at FF (load queue into `v0_data_r`, 352 ps of skew); setup -44.4 ps, hold -46.8 ps (TNS -10,902 ps) after 2,713 hold cells and 1,054 resizes, with our own trunk and taps on the 130 um band (flow estimates); -39.3 and -58.7 ps on the 100 um band | `make tcm_top-cts`, `runs/16_top_clock_trunk_and_signal_layers.rst`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/18_partition_eco_on_extracted_routes.rst` |
+| Setup at SS with derates, top whole | no worse than -47 ps | -25.1 ps placed and repaired (TNS -47.3 ps, MG -4.4, LD -25.1) with the crossing registers at the strip tops (trial); +1.7 ps, TNS 0 (MG +319.6, LD +1.7, DMA +9.1) on the flow's placement with the error registers there too and a second repair, +0.3 ps, TNS 0 on its rerun in the main build; +0.4 ps, TNS 0 with the 130 um band; +0.4 ps, TNS 0 with the DMA pins spread; +0.6 ps, TNS 0 on the signed-off partition's views | `runs/15_crossing_registers_and_first_top_signoff.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/18_partition_eco_on_extracted_routes.rst` |
+| Setup and hold, top after the tree | no worse than -47 ps, hold met | on the signed-off partition's views: setup -35.1 ps and hold -57.3 ps after the repair (setup -99.6 ps before it, 6,811 hold buffers), then delay cells at 1,643 pins, and the whole stage's database reads setup -200.8 ps at SS and hold -194.6 ps at FF by `flow/report_timing.tcl`, the same pattern as below; on the previous views, setup -31.4 ps and hold -59.3 ps after the repair (setup -89.0 ps before it, 12,712 hold buffers), then delay cells at 2,095 hold pins; the whole stage's database read by `flow/report_timing.tcl` with the tree's port budgets: setup -160.7 ps at SS (merge error registers clocked at 1,109.9 ps into the load queue at 768.8 ps) and hold -198.2 ps at FF (load queue into `v0_data_r`, 352 ps of skew); setup -44.4 ps, hold -46.8 ps (TNS -10,902 ps) after 2,713 hold cells and 1,054 resizes, with our own trunk and taps on the 130 um band (flow estimates); -39.3 and -58.7 ps on the 100 um band | `make tcm_top-cts`, `flow/report_timing.tcl`, `runs/16_top_clock_trunk_and_signal_layers.rst`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/18_partition_eco_on_extracted_routes.rst` |
 | Top cells at synthesis | 51,000 logic cells (1.5 x 34,000) | 74,832 logic cells with the rotate select copies (79,551 in all), open | signoff size (first full sign-off) |
 | Partition cells at synthesis | 72,000 logic cells (1.5 x 48,000) | 17,098 | signoff size |
 | SLVT share per level | at most 35% | partition 14.3% after the swap to SLVT, top 7.1% on its first route | `scripts/layout_checks.sh`, `doc/layout_checks.rst`, `runs/18_partition_eco_on_extracted_routes.rst` |
