@@ -22,11 +22,11 @@ The top was placed again on the new partition views (+0.6 ps, TNS 0), and
 its tree stage left setup -35.1 ps and hold -57.3 ps after its own repair,
 while the whole stage's database reads setup -200.8 ps and hold -194.6 ps
 with placement RC, from about 350 ps of skew between the merge, the load
-queue and its output registers. Its previous tree gave the same picture. Its global route after the tree came down to 375
-overflow, with the router's last markers by the middle channel, and then stopped in one of
-ORFS's incremental routes before writing its database. The top's clock
-tree's upper levels are our own: a trunk to the band's
-centre, eight taps, a branch for the clock gates and a driver above each
+queue and its output registers. The previous tree gave the same picture,
+and its global route came down to 375 overflow, with the router's last
+markers by the middle channel, before the stage stopped in one of ORFS's
+incremental routes without writing its database. The top's clock tree's
+upper levels are our own: a trunk to the band's centre, eight taps, a branch for the clock gates and a driver above each
 partition pin, balanced by delay buffers to about 740 ps with placement RC,
 against 595 ps (review D13). The top's signals are held to M7, as the
 specification asks, on a 130 um band (die 460.6 by 354.2 um). The top has
