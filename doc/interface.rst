@@ -159,7 +159,9 @@ slot 0 load then store, successive bundles  the load returns the old value
 store then load, successive bundles         the load returns the stored value
 DMA word and a slot load or store           order is free until ``dma_idle`` has been seen high
                                             after the beat was taken; after that the beat is
-                                            older than every bundle taken later
+                                            older than every bundle taken later. A store taken
+                                            before the beat may still land after ``dma_idle``
+                                            rises.
 two DMA beats to one word                   the later beat's data remains
 scalar store then scalar load               the load returns the stored value
 scalar slot and DMA, scalar region          as DMA and a vector slot
@@ -180,8 +182,8 @@ DMA port
 --------
 
 A beat is taken at a rising edge where ``dma_valid`` and ``dma_ready`` are
-both high. ``dma_ready`` depends on nothing the DMA engine does in the same
-cycle.
+both high. A beat that is not taken may be withdrawn or changed.
+``dma_ready`` depends on nothing the DMA engine does in the same cycle.
 
 =========================  ======================================================
 ``dma_addr``               Words written
@@ -194,8 +196,9 @@ top bit 1 (scalar region)  scalar words ``4 a + k``, where ``a`` is bits 7 to 0
 Beats are written in the order they were taken, each word in a cycle in which
 no slot uses its bank, so DMA waits while the slots keep every bank busy.
 ``dma_idle`` is high when every accepted beat has been written, and falls in
-the cycle after a beat is taken. A vector beat is hashed with the hash mode in
-force while its words are being written.
+the cycle after a beat is taken. Each word of a vector beat takes the hash
+mode in force when it is written, so a beat written across a change of mode
+can be split.
 
 Register port
 -------------
@@ -205,28 +208,30 @@ A transfer is a four-phase handshake on ``clk_rp``. The master raises
 raises ``rp_ack``, with ``rp_rdata`` valid for a read. The master then lowers
 ``rp_req``, and the block lowers ``rp_ack``. The master keeps its outputs
 stable from raising ``rp_req`` until it sees ``rp_ack``, and starts the next
-transfer only after ``rp_ack`` is low. A transfer takes about ten core cycles
-and four ``clk_rp`` cycles each way.
+transfer only after ``rp_ack`` is low. ``rp_ack`` rises within five
+``clk_rp`` cycles after ``rp_req`` rises, and falls within five after it
+falls. A core reset holds the rise until the reset ends.
 
 =======  ===========  =============  ======================================================
-Address  Register     Access Fields
+Address  Register     Access         Fields
 =======  ===========  =============  ======================================================
 0x0      CONTROL      rw             [0] hash mode, 0 linear, 1 skewed
 0x1      INJECT       rw             [0] invert the parity of the next vector store bundle,
                                      [1] of the next scalar store; each clears when used
 0x2      ERROR_COUNT  r              [15:0] load results delivered with a parity error,
                                      saturating; any write clears it and ERROR_FIRST
-0x3      ERROR_FIRST  r              [31] valid, [30] scalar, [13:8] bank, [7:0] row
-0x4      CONFIG       r              [3:0] ``BANKS_PER_PART``
+0x3      ERROR_FIRST  r              [31] valid, [30] scalar, [13:8] bank, [7:0] row,
+                                     writes ignored
+0x4      CONFIG       r              [3:0] ``BANKS_PER_PART``, writes ignored
 others                r              read 0, writes ignored
 =======  ===========  =============  ======================================================
 
 Unused bits read 0. All registers are 0 after a cold reset, except CONFIG.
 
-The hash mode of CONTROL applies to every bundle taken after ``rp_ack`` rises
-for the write, and may or may not apply to bundles taken before that. Data
-already in the banks is not moved, so software changes the hash only before
-it reloads the memory.
+The hash mode of CONTROL applies from one bundle on, taken after ``rp_req``
+rises for the write, to every later one, and so to every bundle taken after
+``rp_ack`` rises. Data already in the banks is not moved, so software changes
+the hash only before it reloads the memory.
 
 INJECT arms an inversion. The next vector store bundle that passes address
 generation after the write is accepted inverts both parity bits of every word
@@ -251,7 +256,7 @@ error give its bank (0 to 3) and row with bit 30 set.
 The log takes a result two ``clk`` edges after the result leaves the ports,
 that is, a result on ``ld_*`` in cycle ``t`` is in both registers from cycle
 ``t + 2``. A clear of ERROR_COUNT that the core side takes at the same edge
-wins, and the result is not counted.
+wins, and the result is in neither register.
 
 Word mapping
 ------------
@@ -270,13 +275,17 @@ assertion and release, so a reset acts a few cycles after the pin changes.
 ===============================  ================  ==================================================
 Reset                            Minimum length    Effect
 ===============================  ================  ==================================================
-``rst_n`` alone                  8 ``clk`` cycles  core reset: loads in flight return no data, the
-                                                   pipeline empties, registers and DMA queue are kept
-``rst_rp_n`` alone 5 ``clk_rp``                    register-port reset: the port returns to idle
+``rst_n`` alone                  8 ``clk`` cycles  core reset: the pipeline empties, registers and
+                                                   DMA queue are kept
+``rst_rp_n`` alone               5 ``clk_rp``      register-port reset: the port returns to idle
                                  cycles
 both low together                5 ``clk_rp``      cold reset: everything above, and the registers
                                  cycles            and the DMA queue are cleared
 ===============================  ================  ==================================================
+
+Resets that each meet their own minimum and are low together for a ``clk``
+cycle or more make a cold reset. Resets two ``clk`` cycles or more apart act
+alone.
 
 The clocks run during every reset. Bank contents are kept by every reset.
 
@@ -287,14 +296,16 @@ After ``rst_n`` falls, ``rq_ready`` and ``dma_ready`` are low from the third
 rising edge of ``clk``. A bundle or beat taken before that is in flight. From
 the next edge the pipeline is in reset, and no ``ld_*_valid`` is high until
 new bundles return. After ``rst_n`` rises, ``rq_ready`` is high again from the
-third rising edge, and a bundle presented in that first ready cycle is taken
-normally and returns its data in the tenth ready cycle.
+third rising edge, and ``dma_ready`` does not rise before then. A bundle
+presented in that first ready cycle is taken normally and returns its data in
+the tenth ready cycle.
 
 A store in flight when the reset acts may be partly written: each of its words
-then holds either its old or its new value. Loads in flight return nothing.
-Every DMA beat accepted before the reset stays queued and is written after
-the reset ends, so ``dma_idle`` keeps its meaning. The hash mode, INJECT and
-the error log are kept.
+then holds either its old or its new value. A load whose tenth ready cycle
+comes before ``rq_ready`` falls returns its data, and later loads return
+nothing. Every DMA beat accepted before the reset and not yet written when it
+acts stays queued and is written after the reset ends, so ``dma_idle`` keeps
+its meaning. The hash mode, INJECT and the error log are kept.
 
 A register transfer that the core side has already acknowledged completes
 with its data. One that it has not waits, without ``rp_ack``, until the reset
@@ -305,14 +316,16 @@ Register-port reset
 ~~~~~~~~~~~~~~~~~~~
 
 A register-port reset alone abandons the transfer in progress and lowers
-``rp_ack``. A write in progress then takes effect or not, with its own data in
-either case. The master restarts with ``rp_req`` low. Once the reset ends, the
-port takes a new transfer as soon as the core side has finished the old one.
+``rp_ack``, which is low from the third rising edge of ``clk_rp`` after
+``rst_rp_n`` falls. A write in progress then takes effect or not, with its own
+data in either case. The master restarts with ``rp_req`` low. Once the reset
+ends, the port takes a new transfer as soon as the core side has finished the
+old one.
 
 Cold reset
 ~~~~~~~~~~
 
-Both resets low together for the minimum length clear the registers, the
+Both resets low together, as the reset table gives, clear the registers, the
 error log and the DMA queue, and ``dma_idle`` is high afterwards. Bank
 contents are then undefined only in the sense that they are whatever the
 banks held; parity of words that were never written is undefined.

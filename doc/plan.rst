@@ -140,12 +140,12 @@ in a pass, and at most one write.
 DMA
 ---
 
-Accepted beats wait in a queue of four entries. The head beat's four words
-have their bank and row from the hash mode in force when the beat reaches the
-head. GR grants each waiting word in any pass in which no slot lane uses its
-bank, judged from the lanes granted in that same pass. A scalar-region word
-``k`` goes to scalar bank ``k`` when the scalar access of that pass does not
-use it.
+Accepted beats wait in a queue of four entries. Each word of a vector beat
+takes its bank and row from the hash mode of the cycle before its grant, so a
+beat written across a change of mode can be split. GR grants each waiting word
+in any pass in which no slot lane uses its bank, judged from the lanes granted
+in that same pass. A scalar-region word ``k`` goes to scalar bank ``k`` when
+the scalar access of that pass does not use it.
 
 A granted word is clocked into its bank two cycles later. The queue marks it
 written only then, through a two-stage commit pipeline that a core reset
