@@ -133,9 +133,8 @@ $(1)-final: $(1)-eco
 endef
 
 # Partition abstract
-# Read by the top as a macro, one Liberty view per corner, each written in a
-# session with only that corner loaded. PART_VIEW_STAGE picks the partition's
-# database it comes from: 6_final is the routed partition with its extracted
+# Read by the top as a macro. PART_VIEW_STAGE picks the partition's database
+# it comes from: 6_final is the routed partition with its extracted
 # parasitics, and 3_place lets CI synthesize the top without routing the
 # partition. A placement view has no clock tree, and the top's tree stage
 # stops on it.
@@ -144,22 +143,48 @@ part_view_step = $(if $(filter 3_place,$(PART_VIEW_STAGE)),place,final)
 part_abstract := $(BUILD)/tcm_part/abstract
 part_views := $(part_abstract)/tcm_part.lef $(addprefix $(part_abstract)/tcm_part_,slow.lib typical.lib fast.lib)
 
+# One view of a level in a session of its own (flow/views.tcl): a Liberty
+# corner, with the LEF at the slow one, or the SDC
+level_view = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/views.tcl TCM_VIEW_OUT=$(CURDIR)/$(2) \
+    TCM_VIEW_SOURCE=$(3) TCM_VIEW_CORNER=$(4) RUN_LOG_NAME_STEM=7_view_$(4))
+
 .PHONY: tcm_part-abstract tcm_part-views
 tcm_part-abstract: tcm_part-$(part_view_step)
-	@$(call stage,tcm_part,abstract,$(part_abstract)/tcm_part_fast.lib,$(BUILD)/tcm_part/stamps/$(part_view_step) flow/abstract.tcl constraints/tcm_part.sdc constraints/tcm_part_func.sdc flow/grade.tcl) \
+	@$(call stage,tcm_part,abstract,$(part_abstract)/tcm_part_fast.lib,$(BUILD)/tcm_part/stamps/$(part_view_step) flow/views.tcl constraints/tcm_part.sdc constraints/tcm_part_func.sdc flow/grade.tcl) \
 	    $(MAKE) --no-print-directory tcm_part-views
-
-part_view = $(call orfs,tcm_part,run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl TCM_ABSTRACT=$(CURDIR)/$(part_abstract) \
-    TCM_ABSTRACT_SOURCE=$(PART_VIEW_STAGE) TCM_VIEW_CORNER=$(1))
 
 tcm_part-views:
 	mkdir -p $(part_abstract)
-	$(call part_view,slow)
-	$(call part_view,typical)
-	$(call part_view,fast)
+	$(call level_view,tcm_part,$(part_abstract),$(PART_VIEW_STAGE),slow)
+	$(call level_view,tcm_part,$(part_abstract),$(PART_VIEW_STAGE),typical)
+	$(call level_view,tcm_part,$(part_abstract),$(PART_VIEW_STAGE),fast)
+
+# Hand-off views of a routed level in build/views/LEVEL: GDS, LEF, Liberty at
+# each corner, netlist, SPEF and the functional SDC
+define level_handoff
+.PHONY: $(1)-handoff $(1)-handoff-run
+$(1)-handoff: $(1)-final
+	@$(call stage,$(1),handoff,build/views/$(1)/$(1).sdc,$(stamps)/final flow/views.tcl $(wildcard constraints/$(1)*.sdc) flow/grade.tcl) \
+	    $(MAKE) --no-print-directory $(1)-handoff-run
+
+$(1)-handoff-run:
+	mkdir -p build/views/$(1)
+	cp $(call results,$(1))/6_final.gds build/views/$(1)/$(1).gds
+	cp $(call results,$(1))/6_final.v build/views/$(1)/$(1).v
+	cp $(call results,$(1))/6_final.spef build/views/$(1)/$(1).spef
+	$(call level_view,$(1),build/views/$(1),6_final,slow)
+	$(call level_view,$(1),build/views/$(1),6_final,typical)
+	$(call level_view,$(1),build/views/$(1),6_final,fast)
+	$(call level_view,$(1),build/views/$(1),6_final,sdc)
+endef
 
 $(eval $(call level_stages,tcm_part,,))
 $(eval $(call level_stages,tcm_top,tcm_part-abstract,$(part_views),$(call results,tcm_part)/6_final.gds))
+$(eval $(call level_handoff,tcm_part))
+$(eval $(call level_handoff,tcm_top))
+
+.PHONY: views
+views: tcm_part-handoff tcm_top-handoff
 
 # Checks in CI
 # The partition through global placement with its floorplan check and timing,
@@ -169,14 +194,51 @@ ci-flow:
 	$(MAKE) --no-print-directory tcm_part-check tcm_part-timing tcm_top-synth PART_VIEW_STAGE=3_place
 
 # Sign-off of both levels from their GDS
-# The top reads the routed partition's views. Each run gets its own folder,
-# since signoff empties the folder it writes.
-.PHONY: signoff
+# Each level's flow, its full signoff run and the project's own checks of it:
+# scan shift, the four-state reset check, layout checks, and at the top flat
+# timing and the combined IR drop. Every check runs even when another one
+# fails (make -k), and the target fails when any of them does. Each signoff
+# run gets its own folder, since signoff empties the folder it writes.
+part_db := $(call results,tcm_part)/6_final.odb
+top_db := $(call results,tcm_top)/6_final.odb
+
+.PHONY: signoff signoff-tcm_part signoff-tcm_top
 signoff:
-	$(MAKE) --no-print-directory tcm_part-final
+	$(MAKE) --no-print-directory -k signoff-tcm_part; part=$$?; \
+	$(MAKE) --no-print-directory -k signoff-tcm_top; top=$$?; \
+	[ $$part -eq 0 ] && [ $$top -eq 0 ]
+
+signoff-tcm_part: run-tcm_part scan-tcm_part layout-tcm_part reset-x
+signoff-tcm_top: run-tcm_top scan-tcm_top layout-tcm_top flat-timing combined-ir
+
+.PHONY: run-tcm_part run-tcm_top scan-tcm_part scan-tcm_top layout-tcm_part layout-tcm_top reset-x flat-timing combined-ir
+run-tcm_part: tcm_part-final
 	signoff run signoff/tcm_part.toml --out $(BUILD)/signoff/tcm_part
-	$(MAKE) --no-print-directory tcm_top-final PART_VIEW_STAGE=6_final
+
+scan-tcm_part: tcm_part-final
+	scripts/scan_shift.sh tcm_part $(part_db)
+
+layout-tcm_part: tcm_part-final
+	scripts/layout_checks.sh tcm_part $(part_db)
+
+reset-x:
+	scripts/reset_x_check.sh
+
+run-tcm_top: tcm_top-final
 	signoff run signoff/tcm_top.toml --out $(BUILD)/signoff/tcm_top
+
+scan-tcm_top: tcm_top-final
+	scripts/scan_shift.sh tcm_top $(top_db) $(part_db)
+
+layout-tcm_top: tcm_top-final
+	scripts/layout_checks.sh tcm_top $(top_db)
+
+flat-timing: tcm_top-final
+	scripts/flat_timing.sh
+
+# The drops of both levels' sign-off runs add up.
+combined-ir: run-tcm_part run-tcm_top
+	scripts/combined_ir.py $(BUILD)/signoff/tcm_part $(BUILD)/signoff/tcm_top
 
 clean-flow:
 	rm -rf $(BUILD)/tcm_part $(BUILD)/tcm_top
