@@ -16,20 +16,3 @@
 set_routing_layers -signal M2-M8 -clock M6-M7
 set_global_routing_layer_adjustment M7 -0.8
 set_global_routing_layer_adjustment M8 1.0
-
-
-# Incremental routes keep their overflow
-# After the main global route, ORFS routes the nets of its power recovery
-# incrementally without -allow_congestion, and the top's route after the tree,
-# which ended with 375 overflow, then stopped with GRT-0116 before it wrote
-# its database. Each incremental end gets the flag here, so the detailed
-# router sees the same overflow that the main route allowed.
-if {[info commands ::tcm_global_route] eq ""} {
-    rename ::global_route ::tcm_global_route
-    proc ::global_route {args} {
-        if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-            lappend args -allow_congestion
-        }
-        return [::tcm_global_route {*}$args]
-    }
-}
