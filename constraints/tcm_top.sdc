@@ -48,25 +48,32 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set port_side [at_mean_arrival clk_rp]
 
+# The SoC clocks the registers that face these ports within 100 ps of the
+# block's port registers, either way (integration notes, Clocks and port
+# timing). An input may then change 100 ps before the reference edge, and an
+# SoC register clocked 100 ps late still samples an output, so every -min
+# below is -100 ps and hold repair covers the skew.
+set port_hold -100
+
 # Slot requests and load data
 set requests [get_ports rq_* -filter "direction == input"]
 set_input_delay {*}$core -max 380 $requests
-set_input_delay {*}$core -min 0 $requests
+set_input_delay {*}$core -min $port_hold $requests
 set loads [get_ports {rq_ready ld_*}]
 set_output_delay {*}$core -max 420 $loads
-set_output_delay {*}$core -min 0 $loads
+set_output_delay {*}$core -min $port_hold $loads
 
 # DMA
 set_input_delay {*}$core -max 470 [get_ports dma_* -filter "direction == input"]
-set_input_delay {*}$core -min 0 [get_ports dma_* -filter "direction == input"]
+set_input_delay {*}$core -min $port_hold [get_ports dma_* -filter "direction == input"]
 set_output_delay {*}$core -max 470 [get_ports dma_* -filter "direction == output"]
-set_output_delay {*}$core -min 0 [get_ports dma_* -filter "direction == output"]
+set_output_delay {*}$core -min $port_hold [get_ports dma_* -filter "direction == output"]
 
 # Register port on clk_rp
 set_input_delay {*}$port_side -max 4000 [get_ports rp_* -filter "direction == input"]
-set_input_delay {*}$port_side -min 0 [get_ports rp_* -filter "direction == input"]
+set_input_delay {*}$port_side -min $port_hold [get_ports rp_* -filter "direction == input"]
 set_output_delay {*}$port_side -max 4000 [get_ports rp_* -filter "direction == output"]
-set_output_delay {*}$port_side -min 0 [get_ports rp_* -filter "direction == output"]
+set_output_delay {*}$port_side -min $port_hold [get_ports rp_* -filter "direction == output"]
 
 # Resets
 set_input_delay {*}$core 0 [get_ports rst_n]

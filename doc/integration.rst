@@ -16,24 +16,30 @@ Clocks and port timing
 Every port budget counts from one reference edge: the mean arrival of ``clk``
 (or ``clk_rp`` for the register port) at the block's own port registers, not
 the clock pin. The sign-off constraints express this with ``at_mean_arrival``
-after the clock tree is built, and the budgets are those of the
-specification.
+after the clock tree is built. The setup budgets are those of the
+specification, and the hold budgets follow from the skew budget below.
 
-===============================  =============  ===================================
-Ports                            Budget         Meaning at the reference edge
-===============================  =============  ===================================
-``rq_*`` inputs                  380 ps         input delay
-``rq_ready``, ``ld_*``           420 ps         output delay
-``dma_*``                        470 ps         input and output delay
-``rp_*`` (on ``clk_rp``)         4 ns           input and output delay
-===============================  =============  ===================================
+===============================  =============  =============  ============================
+Ports                            Setup budget   Hold budget    Delay at the reference edge
+===============================  =============  =============  ============================
+``rq_*`` inputs                  380 ps         -100 ps        input
+``rq_ready``, ``ld_*``           420 ps         -100 ps        output
+``dma_*``                        470 ps         -100 ps        input and output
+``rp_*`` (on ``clk_rp``)         4 ns           -100 ps        input and output
+===============================  =============  =============  ============================
 
 The block's insertion delay from the corner pin to its registers is budgeted at
-595 ps at most. The SoC must clock the core's and the DMA engine's registers
-that face these ports with the same latency as the block's port registers,
-within the 100 ps skew budget, at each corner. If the SoC clocks them earlier,
-the difference comes out of the budgets above. The measured latency per corner
-is given in the README's table of targets once the clock trees are built.
+595 ps at most. The SoC must clock the core's, the DMA engine's and the
+register master's registers that face these ports with the same latency as
+the block's port registers, within the 100 ps skew budget, at each corner.
+The hold budgets cover that skew in both directions. An input may change from
+100 ps before the reference edge, which is what an SoC register clocked
+100 ps early launches, and the block holds each output until 100 ps after
+it, for an SoC register clocked 100 ps late. The SoC's own clock-to-output,
+wiring and hold time stay on its side. Skew costs setup only: a late
+launching register or an early capturing one takes the difference out of
+the setup budgets above. The measured latency per corner is given in the
+README's table of targets once the clock trees are built.
 
 Resets
 ------
