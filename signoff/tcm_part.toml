@@ -2,6 +2,10 @@ include = "signoff/tcm_part.limits.toml"
 design = "designs/tcm_part.json"
 patience = 2
 
+# Power and IR drop at the slow corner, where the specification sets its
+# targets, against its 0.63 V supply.
+power.corner = "slow"
+
 [files]
 synth = "build/flow/tcm_part/results/asap7/tcm_part/base/1_2_yosys.v"
 odb = "build/flow/tcm_part/results/asap7/tcm_part/base/6_final.odb"
