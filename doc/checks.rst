@@ -256,7 +256,11 @@ skew limit. The earliest arrival carries the early derate and the latest the
 late one, so the spread includes the grade's derates.
 ``scripts/combined_ir.py`` adds the partition's worst static drop on each
 rail to the drop of the top's grid at each partition copy's pins, from the
-two sign-off ``ir`` folders, against 2.5%.
+``ir`` folders of the two levels' sign-off runs, against 2.5% of the supply
+of the corner that the runs used. Both levels run power and IR at SS, so
+that supply is 0.63 V. The script takes it from each run's ``report.json``,
+whose drop figures come in mV and as a share of the supply, and fails when
+the two runs differ.
 
 The first flat run on the routed top (old RTL, before review D14's change)
 crashed ``sta`` with a segmentation fault in a loop that read every sink's
@@ -281,8 +285,11 @@ partition's results as the top's stops with ``Error: 1398 tcm_top is not a
 verilog module`` and prints ``flat_timing: FAIL``. The latency block's parser,
 given a report whose skew line was renamed, printed that it could not be
 read (a ``tclsh`` run of the same expressions). ``combined_ir.py`` given the
-partition's ``ir`` folder in place of the top's prints ``combined_ir: FAIL:
+partition's run folder in place of the top's prints ``combined_ir: FAIL:
 the top's VDD report has no pins of u_part_nw, u_part_ne, u_part_sw,
-u_part_se``. The first version of the flat script ran in ``openroad``, which
+u_part_se``. Given a top run whose ``report.json`` has no drop figures, it
+prints ``has no ir_drop_mv and ir_drop_pct figures``, and given one whose
+figures put it at 0.7 V beside the partition's SS run, ``the runs are at
+different supplies, 0.63 V and 0.7 V``. Both fail. The first version of the flat script ran in ``openroad``, which
 cannot read a netlist without the cells' LEF (ORD-2010), so it now runs in
 ``sta``.

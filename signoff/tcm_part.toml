@@ -4,7 +4,7 @@ patience = 2
 
 # Power and IR drop at the slow corner, where the specification sets its
 # targets, against its 0.63 V supply.
-power.corner = "slow"
+power.corner = "SS"
 
 [files]
 synth = "build/flow/tcm_part/results/asap7/tcm_part/base/1_2_yosys.v"
