@@ -213,7 +213,7 @@ signoff-tcm_top: run-tcm_top scan-tcm_top layout-tcm_top flat-timing combined-ir
 
 .PHONY: run-tcm_part run-tcm_top scan-tcm_part scan-tcm_top layout-tcm_part layout-tcm_top reset-x flat-timing combined-ir
 run-tcm_part: tcm_part-final
-	signoff run signoff/tcm_part.toml --out build/signoff/tcm_part
+	signoff run signoff/tcm_part.toml -j $(NUM_CORES) --out build/signoff/tcm_part
 
 scan-tcm_part: tcm_part-final
 	scripts/scan_shift.sh tcm_part $(part_db)
@@ -225,7 +225,7 @@ reset-x:
 	scripts/reset_x_check.sh
 
 run-tcm_top: tcm_top-final
-	signoff run signoff/tcm_top.toml --out build/signoff/tcm_top
+	signoff run signoff/tcm_top.toml -j $(NUM_CORES) --out build/signoff/tcm_top
 
 scan-tcm_top: tcm_top-final
 	scripts/scan_shift.sh tcm_top $(top_db) $(part_db)

@@ -10,7 +10,7 @@ tcm_part,excepted_endpoints,0
 tcm_part,exceptions,4
 tcm_part,hold_slack_ns,0.003852
 tcm_part,period_ns,0.9434
-tcm_part,power_mw,50.5561
+tcm_part,power_mw,48.5351
 tcm_part,setup_slack_ns,0.005287
 tcm_part,synth_cells,20622
 tcm_part,timed_endpoints,13136
