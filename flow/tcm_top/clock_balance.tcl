@@ -198,21 +198,29 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         lappend endpoints [get_property $path endpoint]
     }
     # The resizer can't put a cell in front of a partition's pin
-    # (RSZ-3017), so those misses stay to the repair at the driver.
+    # (RSZ-3017), so those misses stay to the repair at the driver, as do
+    # output ports, which the port hold budget makes endpoints and which
+    # have no instance pin to put a cell in front of.
     set pins {}
     set partition_pins 0
+    set ports 0
     foreach pin $endpoints {
         set setup [get_property $pin slack_max]
         if {$setup eq "" || $setup < 150} {
             continue
         }
-        if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL"} {
+            incr ports
+            continue
+        }
+        if {[[$db_pin getInst] isBlock]} {
             incr partition_pins
             continue
         }
         lappend pins $pin
     }
-    utl::info FLW 985 "Hold pass $pass: $partition_pins partition pins left to the driver's repair"
+    utl::info FLW 985 "Hold pass $pass: $partition_pins partition pins and $ports ports left to the driver's repair"
     if {[llength $pins] == 0} {
         break
     }
