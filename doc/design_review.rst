@@ -369,12 +369,19 @@ Found during implementation
        to 748 ps and the registers at 729 to 764 ps (5% to 95%). The
        insertion, about 745 ps with placement RC against 595 ps, and the
        skew across all sinks stay open until the routed extraction of the
-       double-width upper nets measures them.
+       double-width upper nets measures them. The groups are balanced at
+       SS only. The gated branch's delay is mostly wire and barely changes
+       between corners, while the tap branches are mostly cells, so with
+       the port hold budget the DMA queue's gated registers were 170 ps
+       early at SS and 133 ps late at FF against the tap register that sets
+       the ports' mean arrival, and hold at FF read -250.1 ps after the
+       tree. The tree must be balanced at both corners.
      - ``runs/11_top_repair_and_first_tree.rst``,
        ``runs/12_reset_copies_and_clock_root.rst``,
        ``runs/13_route_eco_and_top_tree.rst``,
        ``runs/15_crossing_registers_and_first_top_signoff.rst``,
-       ``runs/16_top_clock_trunk_and_signal_layers.rst`` (open)
+       ``runs/16_top_clock_trunk_and_signal_layers.rst``,
+       ``runs/19_handoff_views_port_hold_ir_at_ss.rst`` (open)
    * - D14
      - Half of each column merge's 1,056 data registers were placed in the
        other side strip, beside the load logic of the slot whose pins are

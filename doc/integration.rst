@@ -77,6 +77,8 @@ assumes. The die is 460.6 by 354.2 um.
 Hand-off views
 --------------
 
-``make views`` writes the GDS, LEF, Liberty at each corner, the netlist, SPEF
-and SDC of each level into ``build/views``. Figures that rest on the banks'
-typical-only Liberty are estimates.
+``make views`` writes the GDS, LEF, Liberty at slow, typical and fast, the
+netlist, SPEF and functional SDC of each level into ``build/views/LEVEL``,
+from the level's routed database. Each Liberty view is written with only its
+own corner loaded, and without the SDC's driving cells, which the SDC view
+keeps. Figures that rest on the banks' typical-only Liberty are estimates.

@@ -110,6 +110,10 @@ marker count. Areas are cell areas without macros.
 99   ``tcm_top`` tree, whole stage      cts        -161.2  -43,365.4   -198.2   n/a        n/a     n/a       n/a
 100  ``tcm_top`` placement, new views   placement  +0.6    0.0         n/a      n/a        n/a     n/a       n/a
 101  ``tcm_top`` tree, new views        cts        -35.1   n/a         -57.3    n/a        n/a     n/a       n/a
+102  ``tcm_part`` rebuilt, SS power     finish     +5.3    0.0         +3.9     n/a        0       3,817.7   n/a
+103  ``tcm_top`` placement, rebuilt     placement  +0.6    0.0         n/a      n/a        n/a     n/a       n/a
+104  ``tcm_top`` tree, port hold        cts        -35.1   n/a         -145.7   n/a        n/a     n/a       n/a
+105  ``tcm_top`` tree, whole stage      cts        -200.8  -19,999.3   -250.1   n/a        n/a     n/a       n/a
 ===  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
@@ -218,6 +222,13 @@ placed again on the views of row 97's partition, and row 101 its tree
 stage, with figures after the repair and before the hold step at the pins.
 The same stage's database timed like row 99 reads setup -200.8 ps, hold
 -194.6 ps and TNS -19,109.9 ps.
+
+Rows 102 to 105 are in *Hand-off views, sign-off checks, port hold and IR
+at SS*. Row 102 is the partition rebuilt by ``make`` from an empty build
+folder, with sign-off's figures and power and IR drop at SS. Rows 103 and
+104 are the top rebuilt on its views, the tree stage with the port hold
+budget of -100 ps and figures after its repair, before the hold step at the
+pins. Row 105 is row 104's database timed like row 99.
 
 Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
 placement* (row 4), *Other bank counts*, and *Top placement and global route*
