@@ -370,11 +370,11 @@ Found during implementation
        insertion, about 745 ps with placement RC against 595 ps, and the
        skew across all sinks stay open until the routed extraction of the
        double-width upper nets measures them. The groups are balanced at
-       SS only. The gated branch's delay is mostly wire and barely changes
+       SS only. Much of the gated branch's delay is wire and changes little
        between corners, while the tap branches are mostly cells, so with
-       the port hold budget the DMA queue's gated registers were 170 ps
-       early at SS and 133 ps late at FF against the tap register that sets
-       the ports' mean arrival, and hold at FF read -250.1 ps after the
+       the port hold budget the DMA queue's gated registers were 133 ps
+       early at SS and 78 ps late at FF against the tap register that sets
+       the ports' mean arrival, and hold at FF read -133.6 ps after the
        tree. The tree must be balanced at both corners.
      - ``runs/11_top_repair_and_first_tree.rst``,
        ``runs/12_reset_copies_and_clock_root.rst``,

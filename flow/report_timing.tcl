@@ -14,6 +14,11 @@ if {![string match {[123]_*} $stage]} {
     set ::clock_tree_built 1
     source $::env(TCM_SDC)
     set_propagated_clock [all_clocks]
+
+    # Clock wires are estimated on the tree's own layer, as the tree stage
+    # does (pre_cts.tcl). With the platform's 51 ohm/um the top's long gated
+    # branch came out about 100 ps slower here than in the stage's repair.
+    set_wire_rc -clock -layer $::env(TCM_CLOCK_LAYER)
 }
 estimate_parasitics -placement
 

@@ -124,46 +124,55 @@ Hold buffers                6,811           11,244
 Pin delay cells             1,643           1,650
 Hold after the repair       -57.3 ps        -145.7 ps
 Setup after the repair      -35.1 ps        -35.1 ps
-Stage database, setup SS    -200.8 ps       -200.8 ps
-Stage database, hold FF     -194.6 ps       -250.1 ps
+Stage database, setup SS    -200.8 ps       -36.6 ps
+Stage database, hold FF     -194.6 ps       -133.6 ps
 ==========================  ==============  ==============
 
 .. image:: pictures/tcm_top_tree19.png
 
 The picture is the stage's database (``flow/picture.tcl``), with the
-band above the four partitions. The last two rows are the stage's database timed again in a session of its
-own, with the level's SDC and placement RC (scratch ``h2``). Counted by
-register group there, hold misses at FF are 581 of 598 DMA queue pins
-(worst -250.1 ps), 1,033 of 1,034 request registers (-162.8 ps), 988 of the
-load output registers (-194.6 ps), 1,084 in the merge (-110.5 ps) and 7
-output ports (-6.3 ps). The register port has none.
+band above the four partitions. The last two rows are the stage's database
+timed again in a session of its own by ``flow/report_timing.tcl``, with the
+level's SDC and placement RC (scratch ``h2``, TNS -792.8 ps). Counted by
+register group there, hold misses at FF are 579 of 598 DMA unit pins
+(worst -133.6 ps) and 1,033 of 1,034 request registers (-102.7 ps). The
+load and merge registers, the output ports and the register port have none.
+
+Record 18's column, and our first try here, read far worse (setup
+-200.8 ps, hold -250.1 ps, TNS -19,999 ps), because ``report_timing.tcl``
+took the platform's clock wire estimate of 51 ohm/um, while the tree stage
+estimates clock wires on M6 (``pre_cts.tcl``). The long wires of the gated
+branch made most of the difference. ``report_timing.tcl`` now sets the
+tree's layer too, and then reads setup -36.6 ps against the stage's own
+-35.1 ps, which settles the disagreement that record 18 left open. Its hold
+of -133.6 ps comes after the pin step, which the stage's -145.7 ps does not
+include.
 
 Why the hold misses remain
 --------------------------
 
-The clock paths of the worst miss show it. The mean arrival that the port
-budgets count from is taken at a merge register behind our split branch and
-tap 4, and the DMA queue register is behind the gated branch and its clock
-gate::
+The clock paths of a DMA queue miss show it. The mean arrival that the
+port budgets count from is taken at a merge register behind our split
+branch and tap 4, and the DMA queue register is behind the gated branch and
+its clock gate::
 
-    reference, tap branch    SS 991.1 ps late     FF 603.4 ps early
-    DMA queue, gated branch  SS 820.8 ps early    FF 736.0 ps late
+    reference, tap branch    SS 733.2 ps late     FF 400.2 ps early
+    DMA queue, gated branch  SS 600.6 ps early    FF 477.8 ps late
 
 Our balance step evens the groups' medians at SS only (723.5 to 741.3 ps).
 The gated branch carries two long-wire buffers and a delay chain whose
-stages barely change between corners (``wire168823`` 57.7 ps at FF and
-57.8 ps at SS, ``clkbuf_delay_60`` 66.8 and 61.2 ps), since their delay is
-mostly wire and ASAP7 has one RC set. The tap branch is mostly BUFx24 trunk
-and tree cells, which are about a third faster at FF (``clkbuf_trunk_3``
-48.9 ps against 75.5 ps). So the gated branch is early at SS and late at FF
-against the mean, by 170 and 133 ps with the derates, and the -100 ps
-budget comes on top at FF.
+stages change little between corners (``wire168823`` 28.6 ps at FF and
+33.4 ps at SS, ``clkbuf_delay_60`` 30.1 and 32.4 ps), since much of their
+delay is wire and ASAP7 has one RC set. The tap branch is mostly BUFx24
+cells, which are much faster at FF (``clkbuf_split_0`` 39.8 ps against
+69.6 ps). So the gated branch is early at SS and late at FF against the
+mean, by 133 and 78 ps with the derates, and the -100 ps budget comes on top
+at FF. Its registers then need more hold delay at FF than their setup at SS
+can give (+61.6 ps at SS on the miss above).
 This is the skew of review D13 seen from the ports. The fix is a tree that
 is balanced at both corners, with the same share of wire and cell delay in
 each branch, and it is not made here.
 
-The flow's own repair and the standalone timing of its database still
-differ by about 100 ps in hold, as in record 18, and we have not found why.
 
 What failed or was not run
 --------------------------

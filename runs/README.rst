@@ -113,7 +113,7 @@ marker count. Areas are cell areas without macros.
 102  ``tcm_part`` rebuilt, SS power     finish     +5.3    0.0         +3.9     n/a        0       3,817.7   n/a
 103  ``tcm_top`` placement, rebuilt     placement  +0.6    0.0         n/a      n/a        n/a     n/a       n/a
 104  ``tcm_top`` tree, port hold        cts        -35.1   n/a         -145.7   n/a        n/a     n/a       n/a
-105  ``tcm_top`` tree, whole stage      cts        -200.8  -19,999.3   -250.1   n/a        n/a     n/a       n/a
+105  ``tcm_top`` tree, whole stage      cts        -36.6   -792.8      -133.6   n/a        n/a     n/a       n/a
 ===  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
@@ -228,7 +228,10 @@ at SS*. Row 102 is the partition rebuilt by ``make`` from an empty build
 folder, with sign-off's figures and power and IR drop at SS. Rows 103 and
 104 are the top rebuilt on its views, the tree stage with the port hold
 budget of -100 ps and figures after its repair, before the hold step at the
-pins. Row 105 is row 104's database timed like row 99.
+pins. Row 105 is row 104's database timed like row 99, but with clock
+wires estimated on the tree's layer, as the tree stage does. The
+whole-stage figures of rows 99 and 101 took the platform's clock wire
+estimate.
 
 Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
 placement* (row 4), *Other bank counts*, and *Top placement and global route*

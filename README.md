@@ -20,10 +20,10 @@ SS, and `make views` writes its hand-off views. The top was rebuilt through
 its clock tree with a hold budget of -100 ps at every core, DMA and
 register port, which covers the SoC's 100 ps of skew that the integration
 notes allow. Its tree stage put in 11,244 hold buffers and still left hold
-at -145.7 ps, and its database reads -250.1 ps at FF timed on its own,
-because our tree is balanced at SS only: its gated branch, mostly wire,
-is 170 ps early at SS and 133 ps late at FF against the tap branch that
-sets the ports' reference (review D13). The top has not been routed on the
+at -145.7 ps, and its database reads -133.6 ps at FF timed on its own,
+because our tree is balanced at SS only: its gated branch, much of it wire,
+is 133 ps early at SS and 78 ps late at FF against the tap branch that sets
+the ports' reference (review D13). The top has not been routed on the
 present RTL, tree and pins. Its route is now set for sign-off (no overflow,
 the detailed route to its end, the route ECO and the swap to SLVT), while
 its last global route after the tree ended with 375 overflow after 3.5
@@ -55,7 +55,7 @@ commits up to the README's own.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the rebuild from an empty build folder, with power and IR drop at SS: 27 checks pass, setup +5.3 ps at SS, hold +3.9 ps at FF, 48.5 mW at SS; `make -k signoff-tcm_part` then passes its `signoff run` with the record (28 checks); before the ECO's port buffer moves and the swap to SLVT, setup -4.9 ps and 25 slew pins | `signoff run signoff/tcm_part.toml -j 4 --record`, `make -k signoff-tcm_part`, `runs/19_handoff_views_port_hold_ir_at_ss.rst`, `runs/18_partition_eco_on_extracted_routes.rst` |
 | Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG +7.9, MX +0.2, RC +19.6, GR +15.6 ps placed and repaired (strip-top trial); AG +7.7, MX +13.2, RC +26.6, GR +38.4 ps on the flow's placement | `runs/15_crossing_registers_and_first_top_signoff.rst` |
 | Setup at SS with derates, top whole | no worse than -47 ps | -25.1 ps placed and repaired (TNS -47.3 ps, MG -4.4, LD -25.1) with the crossing registers at the strip tops (trial); +1.7 ps, TNS 0 (MG +319.6, LD +1.7, DMA +9.1) on the flow's placement with the error registers there too and a second repair, +0.3 ps, TNS 0 on its rerun in the main build; +0.4 ps, TNS 0 with the 130 um band; +0.4 ps, TNS 0 with the DMA pins spread; +0.6 ps, TNS 0 on the signed-off partition's views, and the same on the rebuild | `runs/15_crossing_registers_and_first_top_signoff.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/18_partition_eco_on_extracted_routes.rst` |
-| Setup and hold, top after the tree | no worse than -47 ps, hold met | with the -100 ps port hold budget on the rebuild: setup -35.1 ps and hold -145.7 ps after the repair (hold -228.1 ps at 16,952 endpoints before it, 11,244 hold buffers), then delay cells at 1,650 pins, and the stage's database timed on its own reads setup -200.8 ps at SS and hold -250.1 ps at FF, from the tree's skew between corners; with the budget at 0 ps setup -35.1 ps and hold -57.3 ps after the repair (setup -99.6 ps before it, 6,811 hold buffers), then delay cells at 1,643 pins, and the whole stage's database reads setup -200.8 ps at SS and hold -194.6 ps at FF by `flow/report_timing.tcl`, the same pattern as below; on the previous views, setup -31.4 ps and hold -59.3 ps after the repair (setup -89.0 ps before it, 12,712 hold buffers), then delay cells at 2,095 hold pins; the whole stage's database read by `flow/report_timing.tcl` with the tree's port budgets: setup -160.7 ps at SS (merge error registers clocked at 1,109.9 ps into the load queue at 768.8 ps) and hold -198.2 ps at FF (load queue into `v0_data_r`, 352 ps of skew); setup -44.4 ps, hold -46.8 ps (TNS -10,902 ps) after 2,713 hold cells and 1,054 resizes, with our own trunk and taps on the 130 um band (flow estimates); -39.3 and -58.7 ps on the 100 um band | `make tcm_top-cts`, `flow/report_timing.tcl`, `runs/19_handoff_views_port_hold_ir_at_ss.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/18_partition_eco_on_extracted_routes.rst` |
+| Setup and hold, top after the tree | no worse than -47 ps, hold met | with the -100 ps port hold budget on the rebuild: setup -35.1 ps and hold -145.7 ps after the repair (hold -228.1 ps at 16,952 endpoints before it, 11,244 hold buffers), then delay cells at 1,650 pins, and the stage's database timed on its own reads setup -36.6 ps at SS and hold -133.6 ps at FF (DMA unit and request registers), from the tree's skew between corners; with the budget at 0 ps setup -35.1 ps and hold -57.3 ps after the repair (setup -99.6 ps before it, 6,811 hold buffers), then delay cells at 1,643 pins, and the whole stage's database reads setup -200.8 ps at SS and hold -194.6 ps at FF by `flow/report_timing.tcl` with the platform's clock wire estimate, the same pattern as below; on the previous views, setup -31.4 ps and hold -59.3 ps after the repair (setup -89.0 ps before it, 12,712 hold buffers), then delay cells at 2,095 hold pins; the whole stage's database read by `flow/report_timing.tcl` with the tree's port budgets and the platform's clock wire estimate: setup -160.7 ps at SS (merge error registers clocked at 1,109.9 ps into the load queue at 768.8 ps) and hold -198.2 ps at FF (load queue into `v0_data_r`, 352 ps of skew); setup -44.4 ps, hold -46.8 ps (TNS -10,902 ps) after 2,713 hold cells and 1,054 resizes, with our own trunk and taps on the 130 um band (flow estimates); -39.3 and -58.7 ps on the 100 um band | `make tcm_top-cts`, `flow/report_timing.tcl`, `runs/19_handoff_views_port_hold_ir_at_ss.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/18_partition_eco_on_extracted_routes.rst` |
 | Top cells at synthesis | 51,000 logic cells (1.5 x 34,000) | 74,832 logic cells with the rotate select copies (79,551 in all), open | signoff size (first full sign-off) |
 | Partition cells at synthesis | 72,000 logic cells (1.5 x 48,000) | 17,098 | signoff size |
 | SLVT share per level | at most 35% | partition 14.3% after the swap to SLVT, top 7.1% on its first route | `scripts/layout_checks.sh`, `doc/layout_checks.rst`, `runs/18_partition_eco_on_extracted_routes.rst` |
@@ -69,7 +69,7 @@ commits up to the README's own.
 | Top detailed route | no violations | 61,710 after two iterations on 8 threads (first pass, ECO left out), 146,568 after the first; 40.5 GB; 6,877 nets had signal wire on M8 (sign-off routing check) | `make -o tcm_top-place tcm_top-final`, `runs/14_top_route_and_select_copies.rst` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the first route (old RTL): 17 checks pass; slack, electrical, clocks, macros, routing, drc, lvs and record fail, and structure, crossings and exceptions were fixed and pass on a rerun of those checks | `signoff run signoff/tcm_top.toml -j 8`, `runs/15_crossing_registers_and_first_top_signoff.rst` |
 | Hand-off views | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of each level | partition's written by `make tcm_part-handoff`; top's not built, since it needs the routed top | `make views`, `runs/19_handoff_views_port_hold_ir_at_ss.rst` |
-| Port hold budget | cover the SoC's 100 ps skew | -100 ps on every `rq`, `ld`, `rq_ready`, `dma` and `rp` port in the SDC and the integration notes; hold at FF after the top's tree -250.1 ps (missed) | `constraints/tcm_top.sdc`, `runs/19_handoff_views_port_hold_ir_at_ss.rst` |
+| Port hold budget | cover the SoC's 100 ps skew | -100 ps on every `rq`, `ld`, `rq_ready`, `dma` and `rp` port in the SDC and the integration notes; hold at FF after the top's tree -133.6 ps (missed) | `constraints/tcm_top.sdc`, `runs/19_handoff_views_port_hold_ir_at_ss.rst` |
 | Flat timing across the levels | setup and hold met | hold -127.3 ps at SS and -92.8 ps at FF on the first route; setup -417.3 ps on scan paths that functional mode now times over ten cycles | `scripts/flat_timing.sh`, `doc/checks.rst` |
 
 ## Running it
@@ -119,14 +119,12 @@ Every sign-off miss stands in `signoff/pending` with its figure. The top's
 size is over its planned cell count (its register count, with four request
 copies). The top's clock tree (review D13) is the next work: it is about
 145 ps deeper than the plan allows with placement RC, and it is balanced at SS only, so its
-gated branch and its tap branches part by 130 to 170 ps at the other
+gated branch and its tap branches part by 78 to 133 ps at the other
 corner, which the port hold budget now shows at the ports and which hold
-repair can't buffer away. A tree balanced at both corners comes before the
+repair can't buffer away without breaking setup. A tree balanced at both corners comes before the
 top's next route, whose global route after the last tree ended with 375
 overflow and would stop the flow as it now stands. The top's IR share, flat
-timing, hand-off views and sign-off need that route. The flow's own hold
-figure after the tree and the same database timed on its own still differ
-by about 100 ps. Both levels' clock nets above the leaf level stray from
+timing, hand-off views and sign-off need that route. Both levels' clock nets above the leaf level stray from
 their layers near the buffers. The top's detailed route needs the machine
 to itself (41.5 GB at its peak), and its full sign-off takes over three
 hours, most of it in the routing check. RTL is not frozen.
