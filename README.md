@@ -16,7 +16,7 @@ its own clock.
 **Status: not signed off.** The partition passes its full `signoff run`
 (`SIGNOFF PASS`, 28 checks with the record) on a rebuild from an empty build
 folder, now with power (48.5 mW) and IR drop (0.25% of 0.63 V) judged at
-SS, and `make views` writes its hand-off views. The top was rebuilt through
+SS, and `make tcm_part-handoff` writes its hand-off views. The top was rebuilt through
 its clock tree with a hold budget of -100 ps at every core, DMA and
 register port, which covers the SoC's 100 ps of skew that the integration
 notes allow. Its tree stage put in 11,244 hold buffers and still left hold
