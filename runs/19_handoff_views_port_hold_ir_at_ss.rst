@@ -178,8 +178,14 @@ What failed or was not run
 --------------------------
 
 * The top's global route on this tree (``make tcm_top-route NUM_CORES=8``)
-  was started and stopped before the session ended, so its overflow with
-  the new hold buffers is not known. No detailed route, route ECO, final
+  was started and stopped in its extra iterations before the session ended,
+  so its final overflow with the new hold buffers is not known. Its
+  congestion reports counted 9,530 markers at iteration 5, 3,975 at
+  iteration 10 and 3,331 at iteration 15 (2,556 of them between x 200 and
+  260 um, over the north partitions' inner corners), against 6,428, 2,482
+  and 357 in record 18's route at the same points. We stopped it at
+  iteration 15, after 85 minutes, since it was converging far more slowly
+  than the route that ended with 375 overflow. No detailed route, route ECO, final
   stage, hand-off views, flat timing, combined IR drop or sign-off of the
   top ran, and ``make signoff`` as a whole has not run to its end.
 * Hold at the top's ports is not met at the tree stage, as above.

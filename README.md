@@ -65,7 +65,7 @@ commits up to the README's own.
 | Insertion delay, skew | 595 ps, 100 ps | flat on the first route: insertion 569.9 ps at SS (met), skew 260.0 ps at SS and 163.5 ps at FF (missed); our own tree on the 130 um band with placement RC: registers 722.3 to 772.9 ps (1% to 99%), latest 777.6 ps, partition pins 518.0 to 528.6 ps (their registers about 215 ps later), not yet routed | `scripts/flat_timing.sh`, `doc/checks.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst` |
 | Static IR drop (partition 0.5%, top 2.0%) | 2.5% per rail | at SS: partition 1.59 mV VDD, 1.42 mV VSS (0.252%, 0.226% of 0.63 V); top and combined drop not run on the present layout, since the top is not routed; `scripts/combined_ir.py` now judges the corner's supply | signoff ir, `scripts/combined_ir.py`, `runs/19_handoff_views_port_hold_ir_at_ss.rst` |
 | Clock nets above leaf level | M5/M6 partition, M6/M7 top | partition fails: 5 of 31 nets over their allowance, 141.5 of 1,277.4 um off M5 and M6 (108.9 um on M4) after the swap to SLVT; top fails on its first route: 96 of 368 nets over, 4,151.5 of 24,750.8 um off M6 and M7 | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
-| Top global route | no overflow, signals on M2 to M7 | with the sign-off settings and the port hold budget: started on the new tree and stopped unfinished at the session's end; with M8 closed to signals and overflow allowed (commit 9e07f41): 375 after the tree (M6 247, M7 128, 3.5 hours), then the stage stopped in ORFS's incremental route (GRT-0116) before writing its database; before the tree 722 with the DMA pins spread (mostly M6, over the north partitions' inner corners); 12,405 on the 130 um band and 21,415 on the 100 um band with the old pins; the earlier routes without overflow used M8 for signals | `make tcm_top-route`, `make tcm_top-early-route`, `runs/18_partition_eco_on_extracted_routes.rst`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst` |
+| Top global route | no overflow, signals on M2 to M7 | with the sign-off settings and the port hold budget: 3,331 congestion markers at extra iteration 15 (357 at that point in record 18's route), stopped there unfinished; with M8 closed to signals and overflow allowed (commit 9e07f41): 375 after the tree (M6 247, M7 128, 3.5 hours), then the stage stopped in ORFS's incremental route (GRT-0116) before writing its database; before the tree 722 with the DMA pins spread (mostly M6, over the north partitions' inner corners); 12,405 on the 130 um band and 21,415 on the 100 um band with the old pins; the earlier routes without overflow used M8 for signals | `make tcm_top-route`, `make tcm_top-early-route`, `runs/18_partition_eco_on_extracted_routes.rst`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst` |
 | Top detailed route | no violations | 61,710 after two iterations on 8 threads (first pass, ECO left out), 146,568 after the first; 40.5 GB; 6,877 nets had signal wire on M8 (sign-off routing check) | `make -o tcm_top-place tcm_top-final`, `runs/14_top_route_and_select_copies.rst` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the first route (old RTL): 17 checks pass; slack, electrical, clocks, macros, routing, drc, lvs and record fail, and structure, crossings and exceptions were fixed and pass on a rerun of those checks | `signoff run signoff/tcm_top.toml -j 8`, `runs/15_crossing_registers_and_first_top_signoff.rst` |
 | Hand-off views | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of each level | partition's written by `make tcm_part-handoff`; top's not built, since it needs the routed top | `make views`, `runs/19_handoff_views_port_hold_ir_at_ss.rst` |
@@ -122,8 +122,9 @@ copies). The top's clock tree (review D13) is the next work: it is about
 gated branch and its tap branches part by 78 to 133 ps at the other
 corner, which the port hold budget now shows at the ports and which hold
 repair can't buffer away without breaking setup. A tree balanced at both corners comes before the
-top's next route, whose global route after the last tree ended with 375
-overflow and would stop the flow as it now stands. The top's IR share, flat
+top's next route. The global route on the present tree, with its extra
+hold buffers, was converging far more slowly than the last one, which
+ended with 375 overflow, and the flow now stops on any overflow. The top's IR share, flat
 timing, hand-off views and sign-off need that route. Both levels' clock nets above the leaf level stray from
 their layers near the buffers. The top's detailed route needs the machine
 to itself (41.5 GB at its peak), and its full sign-off takes over three
