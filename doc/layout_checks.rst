@@ -1,10 +1,11 @@
 Own layout checks
 =================
 
-Three figures that the requirements ask for at each level are not measured by
+Four figures that the requirements ask for at each level are not measured by
 the ``signoff`` command: the share of super-low-Vt cells, the routed clock
-wire length by layer, and the derated worst slack. We measure them with three
-OpenROAD scripts that read a level's database and never write to it.
+wire length by layer, the derated worst slack, and the slew on clock paths
+against the 45 ps clock limit. We measure them with four OpenROAD scripts
+that read a level's database and never write to it.
 ``scripts/layout_checks.sh`` runs them one after the other, prints each
 table and exits with 1 if any of them fails. Each script also writes its
 table to ``build/checks2/LEVEL/`` with its log beside it.
@@ -15,7 +16,8 @@ in PASS. A missing tool, database, SPEF or Liberty file, a crash, a time-out
 (3600 s per check) or a report without its last line is a failure.
 
 The Liberty views are the ones that the level's flow uses. The driver reads
-``SLOW_LIB_FILES`` and ``FAST_LIB_FILES`` from the level's ``config.mk``
+``SLOW_LIB_FILES``, ``TYPICAL_LIB_FILES`` and ``FAST_LIB_FILES`` from the
+level's ``config.mk``
 together with the platform's, so the LVT, RVT and SLVT views that
 ``ASAP7_USE_VT`` picks, the bank macro's view and, at the top, the
 partition's abstract are all read as in the flow.
@@ -34,9 +36,11 @@ LEVEL is ``tcm_part`` or ``tcm_top``.
 Option or variable         Effect
 =========================  ===================================================
 ``--only CHECK``           runs one of ``vt_share``, ``clock_layers``,
-                           ``derated_slack``
-``--spef FILE``            parasitics for the slack, by default the SPEF
-                           beside the database with the same stem
+                           ``derated_slack``, ``clock_slew_func``,
+                           ``clock_slew_shift``
+``--spef FILE``            parasitics for the slack and the clock slew, by
+                           default the SPEF beside the database with the
+                           same stem
 ``CHECK_OUT``              report directory instead of ``build/checks2/LEVEL``
 ``TCM_ROOT``               checkout whose constraints are read, by default
                            this one
@@ -119,6 +123,33 @@ check fails when reading the SDC raises or prints an error, when the grade's
 derates were not set, or when a corner has no path. It does not fail on
 negative slack. Whether the level meets timing is judged by ``signoff``, and
 this figure is only the one that the requirements ask us to report.
+
+Clock path slew
+---------------
+
+The requirements limit the transition to 45 ps on clock nets, and the grade
+set-up puts that limit into every SDC with ``set_max_transition
+-clock_path``. Neither OpenROAD's slew report (``report_check_types
+-max_slew``) nor the electrical check of ``signoff`` holds clock pins to it.
+On the partition's tree database both passed a buffer input at 73.7 ps, and
+the routed partition that ``signoff`` passed had 34 clock path pins over the
+limit at SS. ``scripts/clock_slew.tcl`` stands in for that part of the
+electrical check.
+
+The driver runs it twice, as ``clock_slew_func`` and ``clock_slew_shift``,
+once with each mode's SDC. Each run defines the slow, typical and fast
+corners with the level's Liberty views, reads the database and the SDC, and
+then the SPEF. A pin counts as a clock path pin when the timer reports a
+clock arriving at it as a clock, and a clock port counts too. At each corner
+the script takes the larger of the rise and fall slew at every such pin and
+compares it with the clock limit that the SDC set.
+
+The table gives, for each corner, the number of pins over the limit and the
+worst slew, then up to ten of the worst pins per corner. The check fails on
+any pin over the limit, when there is no SPEF (placement estimates read
+about 9% under the routed clock slews), when the SDC raises or prints an
+error or sets no clock limit, when no clock path pin is found, and on a slew
+that can't be read as a number.
 
 Results
 -------
@@ -329,10 +360,34 @@ have no routing, first clk`` besides the 7 nets. Since the check also fails on
 the good database, these runs show that each fault is reported, not that it
 alone turns a pass into a failure.
 
+The clock slew check was first run on the routed partition from before the
+bank branches and net splits of *Clock slew on the partition's tree*, which
+``signoff`` had passed. Its SPEF lay beside it, and both modes failed with
+the same figures::
+
+    CHECK_OUT=build/checks2/bad/clock_slew_unfixed \
+        scripts/layout_checks.sh --only clock_slew_func tcm_part 6_final.odb
+
+::
+
+    Corner     Over   Worst ps
+    slow         34       80.1
+    typical      20       75.3
+    fast         12       72.9
+    FAIL  slow: 34 clock path pins over 45.0 ps, worst clkbuf_bank_g_bank_7__u_bank_u_ram/A 80.1 ps
+    FAIL  typical: 20 clock path pins over 45.0 ps, worst clkbuf_bank_g_bank_7__u_bank_u_ram/A 75.3 ps
+    FAIL  fast: 12 clock path pins over 45.0 ps, worst clkbuf_bank_g_bank_7__u_bank_u_ram/A 72.9 ps
+    clock_slew_func: FAIL
+
+On the tree database ``4_cts.odb``, which has no SPEF, it failed with ``FAIL
+no SPEF for .../4_cts.odb``.
+
 What is not checked
 -------------------
 
-The top's clock check has run only on its first, unfinished route. The
-clock check does not
-look at the direction of each run, only at its layer. The slack is taken in
-functional mode only, and the shift mode is left to ``signoff``.
+The top's clock check has run only on its first, unfinished route, and the
+clock slew check has not run at the top. The clock check does not look at
+the direction of each run, only at its layer. The slack is taken in
+functional mode only, and the shift mode is left to ``signoff``. The clock
+slew check holds only the maximum slew on clock paths, and leaves data pins,
+minimum slew, capacitance and fanout to ``signoff``.

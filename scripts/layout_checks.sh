@@ -3,7 +3,8 @@
 #
 #   scripts/layout_checks.sh [--only CHECK] [--spef FILE] LEVEL ODB
 #
-# CHECK is vt_share, clock_layers or derated_slack. The SPEF defaults to the
+# CHECK is vt_share, clock_layers, derated_slack, clock_slew_func or
+# clock_slew_shift. The SPEF defaults to the
 # one beside the database with the same stem, if there is one. CHECK_OUT moves
 # the reports away from build/checks2/LEVEL, and TCM_ROOT names another
 # checkout whose constraints are read.
@@ -16,14 +17,14 @@ fail() {
     exit 1
 }
 
-checks="vt_share clock_layers derated_slack"
+checks="vt_share clock_layers derated_slack clock_slew_func clock_slew_shift"
 spef=""
 while [ $# -gt 0 ]; do
     case $1 in
         --only)
             [ $# -ge 2 ] || fail "--only needs a check name"
             case $2 in
-                vt_share|clock_layers|derated_slack) checks=$2 ;;
+                vt_share|clock_layers|derated_slack|clock_slew_func|clock_slew_shift) checks=$2 ;;
                 *) fail "unknown check $2" ;;
             esac
             shift 2
@@ -77,16 +78,19 @@ print:
 EOF
 }
 slow_libs=$(liberty SLOW_LIB_FILES) || fail "cannot read the slow Liberty list of $level"
+typical_libs=$(liberty TYPICAL_LIB_FILES) || fail "cannot read the typical Liberty list of $level"
 fast_libs=$(liberty FAST_LIB_FILES) || fail "cannot read the fast Liberty list of $level"
-[ -n "$slow_libs" ] && [ -n "$fast_libs" ] || fail "empty Liberty list for $level"
-for library in $slow_libs $fast_libs; do
+[ -n "$slow_libs" ] && [ -n "$typical_libs" ] && [ -n "$fast_libs" ] || fail "empty Liberty list for $level"
+for library in $slow_libs $typical_libs $fast_libs; do
     [ -f "$library" ] || fail "no Liberty file $library"
 done
 
 export CHECK_LEVEL=$level CHECK_ODB=$odb CHECK_REPORTS=$out CHECK_PLATFORM=$platform
-export CHECK_SLOW_LIBS=$slow_libs CHECK_FAST_LIBS=$fast_libs CHECK_SPEF=$spef
+export CHECK_SLOW_LIBS=$slow_libs CHECK_TYPICAL_LIBS=$typical_libs CHECK_FAST_LIBS=$fast_libs CHECK_SPEF=$spef
 export TCM_ROOT=$(realpath -ms -- "${TCM_ROOT:-$repository}")
-[ -f "$TCM_ROOT/constraints/${level}_func.sdc" ] || fail "no ${level}_func.sdc under $TCM_ROOT"
+for mode in func shift; do
+    [ -f "$TCM_ROOT/constraints/${level}_$mode.sdc" ] || fail "no ${level}_$mode.sdc under $TCM_ROOT"
+done
 cd "$repository"
 
 # run each check
@@ -97,7 +101,14 @@ for check in $checks; do
     report=$out/$check.txt
     rm -f "$report"
     echo "== $check"
-    timeout 3600 openroad -no_init -threads 2 -exit "scripts/$check.tcl" > "$out/$check.log" 2>&1
+    # the clock slew check runs once for each mode
+    script=$check
+    mode=func
+    case $check in
+        clock_slew_*) script=clock_slew; mode=${check#clock_slew_} ;;
+    esac
+    CHECK_MODE=$mode timeout 3600 openroad -no_init -threads 2 -exit "scripts/$script.tcl" \
+        > "$out/$check.log" 2>&1
     status=$?
     if [ -f "$report" ]; then
         cat "$report"
