@@ -21,3 +21,11 @@ export TCM_SLEW_MARGIN = 30
 # the pin (pre_cts.tcl). Without it, clk and the root buffer's input were
 # over the slew limit at sign-off (92.6 and 95.6 ps).
 export TCM_CLOCK_PIN_BUFFER = BUFx24_ASAP7_75t_L
+
+# Clock slew
+# The tree's nets are split until their estimated slew is 15% inside the
+# 45 ps clock limit, which leaves room for the 9% that the routed clock nets
+# read above the placement estimate. Each pair of banks, whose clock pins
+# lie 6 um apart, shares a branch buffer.
+export TCM_CLOCK_SLEW_MARGIN = 15
+export TCM_BANK_GROUP_UM = 15
