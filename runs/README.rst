@@ -114,6 +114,8 @@ marker count. Areas are cell areas without macros.
 103  ``tcm_top`` placement, rebuilt     placement  +0.6    0.0         n/a      n/a        n/a     n/a       n/a
 104  ``tcm_top`` tree, port hold        cts        -35.1   n/a         -145.7   n/a        n/a     n/a       n/a
 105  ``tcm_top`` tree, whole stage      cts        -36.6   -792.8      -133.6   n/a        n/a     n/a       n/a
+106  ``tcm_part`` tree, split clocks    cts        +20.2   n/a         +10.0    n/a        n/a     n/a       n/a
+107  ``tcm_part`` clock slew, rebuilt   finish     +3.2    0.0         +6.4     n/a        0       3,818.3   n/a
 ===  =================================  =========  ======  ==========  =======  =========  ======  ========  ========
 
 Row 7's global route overflowed and was still in its extra iterations at
@@ -232,6 +234,11 @@ pins. Row 105 is row 104's database timed like row 99, but with clock
 wires estimated on the tree's layer, as the tree stage does. The
 whole-stage figures of rows 99 and 101 took the platform's clock wire
 estimate.
+
+Rows 106 and 107 are in *Clock slew on the partition's tree*. Row 106 is
+the partition's tree stage with the bank branches and split clock nets,
+its figures the stage's own against its margins. Row 107 is the partition
+rebuilt by ``make`` from an empty build folder, with sign-off's figures.
 
 Records: *First synthesis and the bank count* (rows 1 to 3), *Partition
 placement* (row 4), *Other bank counts*, and *Top placement and global route*
