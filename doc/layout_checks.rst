@@ -382,6 +382,11 @@ the same figures::
 On the tree database ``4_cts.odb``, which has no SPEF, it failed with ``FAIL
 no SPEF for .../4_cts.odb``.
 
+On the partition rebuilt with the bank branches and net splits, from an
+empty build folder, both modes pass with no pin over the limit among 3,135
+clock path pins. The worst slews are 37.2 ps slow, 32.7 ps typical and
+30.6 ps fast.
+
 What is not checked
 -------------------
 
@@ -391,3 +396,8 @@ the direction of each run, only at its layer. The slack is taken in
 functional mode only, and the shift mode is left to ``signoff``. The clock
 slew check holds only the maximum slew on clock paths, and leaves data pins,
 minimum slew, capacitance and fanout to ``signoff``.
+Slews reported elsewhere for the layout before the fix were higher than
+this check's at the typical and fast corners (worst 78.3 and 80.6 ps against
+75.3 and 72.9 ps), while the slow corner agreed pin for pin. We don't know
+how those corners were timed, so the typical and fast figures here may read
+up to about 10% low.

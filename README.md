@@ -14,9 +14,10 @@ its own clock.
 ![Top after its clock tree, with the port hold buffers](runs/pictures/tcm_top_tree19.png)
 
 **Status: not signed off.** The partition passes its full `signoff run`
-(`SIGNOFF PASS`, 28 checks with the record) on a rebuild from an empty build
-folder, now with power (48.5 mW) and IR drop (0.25% of 0.63 V) judged at
-SS, and `make tcm_part-handoff` writes its hand-off views. The top was rebuilt through
+(`SIGNOFF PASS`, 27 checks) on a rebuild from an empty build folder, with
+power (48.6 mW) and IR drop (0.25% of 0.63 V) judged at SS, and no clock
+path pin over the SDC's 45 ps clock limit by our own check (see Known
+issues). `make tcm_part-handoff` writes its hand-off views. The top was rebuilt through
 its clock tree with a hold budget of -100 ps at every core, DMA and
 register port, which covers the SoC's 100 ps of skew that the integration
 notes allow. Its tree stage put in 11,244 hold buffers and still left hold
@@ -36,8 +37,8 @@ buffers to about 740 ps with placement RC, against 595 ps. The top's
 signals are held to M7, as the specification asks, on a 130 um band (die
 460.6 by 354.2 um). The top's only full `signoff run`, on its first route
 of the old RTL, ended `SIGNOFF FAIL` with 17 checks passing. The latest run
-records are *Partition ECO on extracted routes, and the top's route after
-the tree* and *Hand-off views, sign-off checks, port hold and IR at SS*.
+records are *Hand-off views, sign-off checks, port hold and IR at SS* and
+*Clock slew on the partition's tree*.
 The table below says which run gave each figure; all figures come from
 commits up to the README's own.
 
@@ -52,7 +53,7 @@ commits up to the README's own.
 | Setup at SS with derates, partition placed | no worse than -47 ps | -1.7 ps setup, -5.4 ps hold (density 0.48 with the comb) | `runs/08_crossbar_comb_and_top_legal.rst` |
 | Setup and hold, partition after the tree | no worse than -47 ps, hold met | setup +19.6 ps against a 20 ps margin, hold +9.9 ps against 10 ps (flow figures, placement parasitics) | `runs/12_reset_copies_and_clock_root.rst` |
 | Partition detailed route | no violations | 0 after the route with the DMA pins spread (41 min for the route stage on 8 threads on the rebuild), 0 after the route ECO (830 nets routed again, 3,110 markers to none in seven iterations); 2 after the route with slew margin on the old pins | `make tcm_part-final`, `runs/18_partition_eco_on_extracted_routes.rst`, `runs/17_dma_pins_and_stale_partition_master.rst` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the rebuild from an empty build folder, with power and IR drop at SS: 27 checks pass, setup +5.3 ps at SS, hold +3.9 ps at FF, 48.5 mW at SS; `make -k signoff-tcm_part` then passes its `signoff run` with the record (28 checks); before the ECO's port buffer moves and the swap to SLVT, setup -4.9 ps and 25 slew pins | `signoff run signoff/tcm_part.toml -j 4 --record`, `make -k signoff-tcm_part`, `runs/19_handoff_views_port_hold_ir_at_ss.rst`, `runs/18_partition_eco_on_extracted_routes.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the rebuild from an empty build folder with the bank branches and split clock nets: 27 checks pass, setup +3.2 ps at SS, hold +6.4 ps at FF, 48.6 mW at SS; before them, setup +5.3 ps and hold +3.9 ps, and `make -k signoff-tcm_part` passed its `signoff run` with the record (28 checks); before the ECO's port buffer moves and the swap to SLVT, setup -4.9 ps and 25 slew pins | `signoff run signoff/tcm_part.toml -j 8 --record`, `make -k signoff-tcm_part`, `runs/20_partition_clock_slew.rst`, `runs/19_handoff_views_port_hold_ir_at_ss.rst`, `runs/18_partition_eco_on_extracted_routes.rst` |
 | Setup at SS with derates, top scheduler stages | no worse than -47 ps | AG +7.9, MX +0.2, RC +19.6, GR +15.6 ps placed and repaired (strip-top trial); AG +7.7, MX +13.2, RC +26.6, GR +38.4 ps on the flow's placement | `runs/15_crossing_registers_and_first_top_signoff.rst` |
 | Setup at SS with derates, top whole | no worse than -47 ps | -25.1 ps placed and repaired (TNS -47.3 ps, MG -4.4, LD -25.1) with the crossing registers at the strip tops (trial); +1.7 ps, TNS 0 (MG +319.6, LD +1.7, DMA +9.1) on the flow's placement with the error registers there too and a second repair, +0.3 ps, TNS 0 on its rerun in the main build; +0.4 ps, TNS 0 with the 130 um band; +0.4 ps, TNS 0 with the DMA pins spread; +0.6 ps, TNS 0 on the signed-off partition's views, and the same on the rebuild | `runs/15_crossing_registers_and_first_top_signoff.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/18_partition_eco_on_extracted_routes.rst` |
 | Setup and hold, top after the tree | no worse than -47 ps, hold met | with the -100 ps port hold budget on the rebuild: setup -35.1 ps and hold -145.7 ps after the repair (hold -228.1 ps at 16,952 endpoints before it, 11,244 hold buffers), then delay cells at 1,650 pins, and the stage's database timed on its own reads setup -36.6 ps at SS and hold -133.6 ps at FF (DMA unit and request registers), from the tree's skew between corners; with the budget at 0 ps setup -35.1 ps and hold -57.3 ps after the repair (setup -99.6 ps before it, 6,811 hold buffers), then delay cells at 1,643 pins, and the whole stage's database reads setup -200.8 ps at SS and hold -194.6 ps at FF by `flow/report_timing.tcl` with the platform's clock wire estimate, the same pattern as below; on the previous views, setup -31.4 ps and hold -59.3 ps after the repair (setup -89.0 ps before it, 12,712 hold buffers), then delay cells at 2,095 hold pins; the whole stage's database read by `flow/report_timing.tcl` with the tree's port budgets and the platform's clock wire estimate: setup -160.7 ps at SS (merge error registers clocked at 1,109.9 ps into the load queue at 768.8 ps) and hold -198.2 ps at FF (load queue into `v0_data_r`, 352 ps of skew); setup -44.4 ps, hold -46.8 ps (TNS -10,902 ps) after 2,713 hold cells and 1,054 resizes, with our own trunk and taps on the 130 um band (flow estimates); -39.3 and -58.7 ps on the 100 um band | `make tcm_top-cts`, `flow/report_timing.tcl`, `runs/19_handoff_views_port_hold_ir_at_ss.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/18_partition_eco_on_extracted_routes.rst` |
@@ -64,7 +65,8 @@ commits up to the README's own.
 | Scan chains shift | every chain | 8 of 8 partition chains (placed, after the tree, routed after the ECO, and after the swap to SLVT, longest 316 flops), 88 of 88 top chains on the first route (longest 410 flops) | `scripts/scan_shift.sh`, `doc/checks.rst` |
 | Insertion delay, skew | 595 ps, 100 ps | flat on the first route: insertion 569.9 ps at SS (met), skew 260.0 ps at SS and 163.5 ps at FF (missed); our own tree on the 130 um band with placement RC: registers 722.3 to 772.9 ps (1% to 99%), latest 777.6 ps, partition pins 518.0 to 528.6 ps (their registers about 215 ps later), not yet routed | `scripts/flat_timing.sh`, `doc/checks.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst` |
 | Static IR drop (partition 0.5%, top 2.0%) | 2.5% per rail | at SS: partition 1.59 mV VDD, 1.42 mV VSS (0.252%, 0.226% of 0.63 V); top and combined drop not run on the present layout, since the top is not routed; `scripts/combined_ir.py` now judges the corner's supply | signoff ir, `scripts/combined_ir.py`, `runs/19_handoff_views_port_hold_ir_at_ss.rst` |
-| Clock nets above leaf level | M5/M6 partition, M6/M7 top | partition fails: 5 of 31 nets over their allowance, 141.5 of 1,277.4 um off M5 and M6 (108.9 um on M4) after the swap to SLVT; top fails on its first route: 96 of 368 nets over, 4,151.5 of 24,750.8 um off M6 and M7 | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
+| Clock nets above leaf level | M5/M6 partition, M6/M7 top | partition fails: 7 of 42 nets over their allowance, 142.7 of 1,536.7 um off M5 and M6 with the split clock nets (run record *Clock slew on the partition's tree*); top fails on its first route: 96 of 368 nets over, 4,151.5 of 24,750.8 um off M6 and M7 | `scripts/layout_checks.sh`, `doc/layout_checks.rst` |
+| Clock path slew | 45 ps at every corner, both modes | partition: 0 of 3,135 clock path pins over, worst 37.2 ps at SS, 32.7 ps at TT and 30.6 ps at FF, with the bank branches and split clock nets (34, 20 and 12 pins over, worst 80.1 ps, without them); top not checked, since it is not routed | `scripts/layout_checks.sh`, `doc/layout_checks.rst`, `runs/20_partition_clock_slew.rst` |
 | Top global route | no overflow, signals on M2 to M7 | with the sign-off settings and the port hold budget: 3,331 congestion markers at extra iteration 15 (357 at that point in record 18's route), stopped there unfinished; with M8 closed to signals and overflow allowed (commit 9e07f41): 375 after the tree (M6 247, M7 128, 3.5 hours), then the stage stopped in ORFS's incremental route (GRT-0116) before writing its database; before the tree 722 with the DMA pins spread (mostly M6, over the north partitions' inner corners); 12,405 on the 130 um band and 21,415 on the 100 um band with the old pins; the earlier routes without overflow used M8 for signals | `make tcm_top-route`, `make tcm_top-early-route`, `runs/18_partition_eco_on_extracted_routes.rst`, `runs/17_dma_pins_and_stale_partition_master.rst`, `runs/16_top_clock_trunk_and_signal_layers.rst` |
 | Top detailed route | no violations | 61,710 after two iterations on 8 threads (first pass, ECO left out), 146,568 after the first; 40.5 GB; 6,877 nets had signal wire on M8 (sign-off routing check) | `make -o tcm_top-place tcm_top-final`, `runs/14_top_route_and_select_copies.rst` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the first route (old RTL): 17 checks pass; slack, electrical, clocks, macros, routing, drc, lvs and record fail, and structure, crossings and exceptions were fixed and pass on a rerun of those checks | `signoff run signoff/tcm_top.toml -j 8`, `runs/15_crossing_registers_and_first_top_signoff.rst` |
@@ -91,7 +93,7 @@ the project's sign-off. Only `SIGNOFF PASS` is signed off.
 | `make signoff` | both levels to GDS, each followed by its full `signoff run` and our own checks (scan shift, reset check, layout checks, and at the top flat timing and the combined IR drop); every check runs, and the target fails if one fails; `make -k signoff-tcm_part` is the partition's half |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty at each corner, netlist, SPEF, functional SDC) in `build/views/LEVEL`; `make tcm_part-handoff` writes the partition's alone |
 | `scripts/reset_x_check.sh`, `scripts/scan_shift.sh LEVEL DB [PART_DB]` | the four-state reset check and the scan shift simulation (`doc/checks.rst`) |
-| `scripts/layout_checks.sh LEVEL DB` | SLVT share, clock wire length by layer and derated slack (`doc/layout_checks.rst`) |
+| `scripts/layout_checks.sh LEVEL DB` | SLVT share, clock wire length by layer, derated slack and clock path slew in both modes (`doc/layout_checks.rst`) |
 | `scripts/flat_timing.sh`, `scripts/combined_ir.py PART_RUN TOP_RUN` | flat timing with clock insertion and skew, and the combined IR drop, once the top is routed (`doc/checks.rst`) |
 | `make tcm_top-early-route`, `scripts/congestion_map.py REPORT W H PNG [BOX ...]` | the top's global route before the tree, and a picture of a global route's overflow |
 | `IR_ODB=DB IR_TOML=FILE openroad -no_init -exit scripts/ir_sources.tcl` | the top's IR feed points, to paste into `signoff/tcm_top.toml` when the floorplan changes |
@@ -112,6 +114,37 @@ the project's sign-off. Only `SIGNOFF PASS` is signed off.
 | `doc/coverage.rst` | what the coverage check counts and what it found |
 | `doc/checks.rst`, `doc/layout_checks.rst` | the project's own checks, their bad inputs and results |
 | `runs/` | one record per run that decided something, with the run table |
+
+## Known issues
+
+The SDC holds every clock path transition to 45 ps
+(`set_max_transition -clock_path`, the specification's clock slew limit).
+`signoff`'s electrical check and OpenROAD's `report_check_types -max_slew`
+don't judge clock pins against that limit, so it is held by our own check,
+`scripts/clock_slew.tcl`, which `scripts/layout_checks.sh` runs in both
+modes at SS, TT and FF on the routed database with its SPEF. On the
+partition rebuilt from an empty build folder (run record *Clock slew on the
+partition's tree*) no clock path pin is over the limit, so none of these
+items is a miss now.
+
+| Item | Now | Check |
+|---|---|---|
+| `tcm_part:electrical:slew/func/SS` | 0 of 3,135 pins over, worst 37.2 ps | `clock_slew_func` |
+| `tcm_part:electrical:slew/func/TT` | 0 pins over, worst 32.7 ps | `clock_slew_func` |
+| `tcm_part:electrical:slew/func/FF` | 0 pins over, worst 30.6 ps | `clock_slew_func` |
+| `tcm_part:electrical:slew/shift/SS` | 0 pins over, worst 37.2 ps | `clock_slew_shift` |
+| `tcm_part:electrical:slew/shift/TT` | 0 pins over, worst 32.7 ps | `clock_slew_shift` |
+| `tcm_part:electrical:slew/shift/FF` | 0 pins over, worst 30.6 ps | `clock_slew_shift` |
+
+Two weaknesses stay. On the layout before the tree's bank branches, the
+figures reported at TT and FF (20 pins at both, worst 78.3 and 80.6 ps) were
+higher than our check reads on a rebuild of it (20 and 12 pins, worst 75.3
+and 72.9 ps), while SS agreed pin for pin. We don't know how those corners
+were timed, so our TT and FF figures may read up to about 10% low. The
+top's clock path slew is not checked at all, since the top is not routed
+on its present tree. Its tree stage places the same bank buffers as the
+partition's but has not been run with them, and it doesn't split clock
+nets that are over the limit.
 
 ## Open items
 
