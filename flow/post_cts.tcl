@@ -159,9 +159,9 @@ estimate_parasitics -placement
 
 # Clock nets inside the clock slew limit
 # The tree builder sizes its nets against the library's transition limit and
-# never sees the SDC's 45 ps on clock paths, so after the route 26 of the
-# partition's tree pins were over it, on branch nets of up to 15 leaf buffers
-# spread over 40 um. A level can give TCM_CLOCK_SLEW_MARGIN, in percent of the
+# never sees the SDC's 45 ps on clock paths, so a branch net of many leaf
+# buffers spread over 40 um passes its check and can still be over the clock
+# limit once routed. A level can give TCM_CLOCK_SLEW_MARGIN, in percent of the
 # limit. Each clock net whose estimated slew is above that target is split in
 # two halves along its longer side, and a copy of its driver, fed from the
 # same net and placed at the centre of its half, takes one of them. The copy

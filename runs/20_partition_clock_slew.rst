@@ -72,7 +72,9 @@ minutes), then ``scripts/layout_checks.sh tcm_part 6_final.odb`` and
 ``signoff run signoff/tcm_part.toml -j 8 --record``. The "before" column is
 the same make from an empty build folder on commit 5b6b895, which gave
 record 19's figures again (FLW-0988 -4.2 ps, FLW-0990 +9.9 ps). An earlier
-build of the fix, run from the tree stage on, gave the same stage figures. The
+build of the fix, run from the tree stage on, gave the same stage figures,
+and so did a rerun from the tree stage after a comment change in
+``flow/post_cts.tcl``, with the same clock slews and ``SIGNOFF PASS``. The
 sign-off figures in the "before" column are record 19's, on the same
 layout.
 
